@@ -1,0 +1,427 @@
+==========================================
+Samtsel-CCR interface specification
+==========================================
+
+1. Overview
+===========
+
+Samtsel-CCR serves one 800G port of an AI-training NIC. Congestion notifications and
+byte-count events from the receive path name a queue pair (QP). The block maps each QP to
+a destination record, runs one DCQCN recursion per record and sends each member QP its
+share of the record rate to the transmit pacer. Membership commands add QPs to records and
+remove them. An AHB-Lite slave on the fabric clock holds the recursion parameters and gives
+indirect access to the tables. The port's 1,088-bit transmit bus crosses the block through
+two register stages.
+
+This document states what is seen at the ports and registers. The recursion, the split
+arithmetic and the pipeline are defined in the Samtsel-CCR specification (plan), sections 4
+to 6. A testbench built from these two documents needs nothing else.
+
+2. Ports
+========
+
+2.1 Clocks, resets and test
+---------------------------
+
+The two clocks are asynchronous to each other. Each reset is asserted asynchronously and
+released synchronously inside the block.
+
+=================  =====  =====  ====================================================
+Port               Dir    Bits   Function
+=================  =====  =====  ====================================================
+core_clk           in     1      Core clock, 850 MHz (1.176 ns)
+fabric_clk         in     1      Fabric clock for AHB-Lite, 400 MHz (2.5 ns)
+core_rst_n         in     1      Core reset, active low, asynchronous
+fabric_rst_n       in     1      Fabric reset, active low, asynchronous
+scan_en            in     1      Scan shift enable, 0 in functional mode
+test_mode          in     1      Test mode, 0 in functional mode
+scan_in            in     9      Scan chain inputs (chains 0 to 7 core_clk, 8 fabric_clk)
+scan_out           out    9      Scan chain outputs
+=================  =====  =====  ====================================================
+
+2.2 Pass-through bus
+--------------------
+
+Bus bit i is ``bus_in_data[i]`` for i below 1,024 and ``bus_in_side[i-1024]`` above. Each
+output bit equals its input bit exactly two ``core_clk`` edges earlier. The stages have no
+reset and no enable, so their content is unknown for two cycles after power-up.
+
+=================  =====  =====  ====================================================
+Port               Dir    Bits   Function
+=================  =====  =====  ====================================================
+bus_in_data        in     1024   Transmit data from the packet buffer (west edge)
+bus_in_side        in     64     Sideband (west edge)
+bus_out_data       out    1024   Transmit data to the MAC (east edge)
+bus_out_side       out    64     Sideband (east edge)
+=================  =====  =====  ====================================================
+
+2.3 Event, membership and rate links
+------------------------------------
+
+All three links use valid/ready on ``core_clk``. A transfer takes place at a rising edge at
+which valid and ready are both high. Valid, once high, stays high with stable data until the
+transfer. Ready may change at any cycle.
+
+=================  =====  =====  ====================================================
+Port               Dir    Bits   Function
+=================  =====  =====  ====================================================
+evt_valid          in     1      Event offered
+evt_ready          out    1      Event accepted
+evt_data           in     64     Event word (section 3.1)
+mbr_valid          in     1      Membership command offered
+mbr_ready          out    1      Membership command accepted
+mbr_data           in     32     Command word (section 3.2)
+rate_valid         out    1      Rate beat offered
+rate_ready         in     1      Rate beat accepted by the pacer
+rate_lane_valid    out    4      Lane i carries a member rate
+rate_qp            out    44     Lane i QP at bits [11i+10:11i]
+rate_value         out    96     Lane i rate at bits [24i+23:24i]
+=================  =====  =====  ====================================================
+
+2.4 AHB-Lite slave
+------------------
+
+The slave follows AMBA 3 AHB-Lite on ``fabric_clk``. ``ahb_hready`` is the bus's HREADY
+input. In a system with this slave alone it is wired to ``ahb_hreadyout``.
+
+=================  =====  =====  ====================================================
+Port               Dir    Bits   Function
+=================  =====  =====  ====================================================
+ahb_hsel           in     1      Slave select
+ahb_haddr          in     12     Byte address
+ahb_htrans         in     2      Transfer type (NONSEQ and SEQ start a transfer)
+ahb_hwrite         in     1      Write
+ahb_hsize          in     3      Transfer size, only word (2) is accepted
+ahb_hwdata         in     32     Write data, one cycle after the address phase
+ahb_hready         in     1      Bus HREADY
+ahb_hreadyout      out    1      Slave ready
+ahb_hrdata         out    32     Read data
+ahb_hresp          out    1      Error response
+=================  =====  =====  ====================================================
+
+3. Words at the ports
+=====================
+
+3.1 Event word
+--------------
+
+An event of a reserved type is dropped at intake and counted (section 5.5).
+
+==========  =======  ========================================================
+Bits        Field    Meaning
+==========  =======  ========================================================
+[63:62]     type     0 congestion notification (CNP), 1 byte count, 2 and 3 reserved
+[61:43]              Ignored
+[42:32]     qp       QP number, 0 to 2,047
+[31:0]      bytes    Bytes sent since the previous byte-count event (type 1)
+==========  =======  ========================================================
+
+3.2 Membership command word
+--------------------------
+
+==========  =======  ========================================================
+Bits        Field    Meaning
+==========  =======  ========================================================
+[31:30]     op       0 join, 1 leave, 2 and 3 reserved (rejected)
+[29:21]     record   Record to join (join only), 0 to 511
+[20:17]     weight   Member weight 1 to 15 (join only), 0 is rejected
+[16:11]              Ignored
+[10:0]      qp       QP number
+==========  =======  ========================================================
+
+A join is rejected when the QP is already a member of any record, when the weight is 0 or
+when the record has eight members. A leave is rejected when the QP is a member of no record.
+A leave removes the QP from the record that the QP map names, whatever the record field
+holds. Every rejected command is counted (section 5.5) and changes nothing else.
+
+3.3 Rate beat
+-------------
+
+A record update with member rates produces one or two beats. Beat 0 carries member-list
+slots 0 to 3 in lanes 0 to 3, beat 1 slots 4 to 7. ``rate_lane_valid[i]`` is high where the
+slot holds a member. A beat whose four slots are all empty is not sent, so an update of a
+record whose members all sit in slots 0 to 3 is one beat. Beats of one update are
+consecutive, and updates leave in the order in which the rate engine issued them. Lanes
+that are not valid carry unspecified values.
+
+4. Behaviour
+============
+
+4.1 Records and members
+-----------------------
+
+The block holds 512 records and 2,048 QPs. A record has up to eight members, each in one of
+eight member-list slots with a weight of 1 to 15. A join places the QP in the lowest free
+slot. A record with at least one member is active, and only active records run timers.
+
+A join to a record with no members first initialises the record: current and target rate
+to ``LINE_RATE``, alpha to ``ALPHA_INIT``, byte counter and both stage counters to 0, both
+timer stamps to the current tick. A record that loses its last member keeps its fields but
+becomes inactive, so a later first join starts from line rate again.
+
+4.2 Which operations produce rates
+----------------------------------
+
+Every change to a record goes through one ordered issue stage. The following operations
+emit the member rates of the record after the operation, through the splitter:
+
+- a congestion notification;
+- any operation in which the rate-increase timer expired or the byte counter crossed its
+  threshold (a rate increase);
+- a join that is accepted;
+- a leave that is accepted, when members remain.
+
+A byte-count event that causes no increase, a timer operation that only decays alpha, an
+indirect table access and a dropped or rejected request emit nothing.
+
+4.3 Throughput and latency
+--------------------------
+
+The engine issues one operation every two core cycles. With ``rate_ready`` high, a stream
+of congestion notifications to records of eight members, spread over both record banks
+(even and odd record numbers), is sustained at one update every two cycles, which is
+425 M updates/s at 850 MHz.
+
+Event latency is counted from the cycle of the event transfer to the first cycle in which
+``rate_valid`` is high with the first beat of its update, on an idle block with
+``rate_ready`` high. It is at most 16 cycles. Plan section 5.3 gives the stage budget.
+
+4.4 Back-pressure
+-----------------
+
+``rate_ready`` low holds the beat on the port. The splitter's buffers fill, the engine stops
+issuing operations that can emit, and the event and command buffers then fill and drop
+their ready outputs. No update is lost or reordered. Indirect table accesses are still
+served while ``rate_ready`` is low, except QP-map reads queued behind a command that waits
+for the engine.
+
+5. Registers
+============
+
+5.1 Access rules
+----------------
+
+Every register is 32 bits wide at a word address. A transfer with ``ahb_hsize`` other than
+word, with ``ahb_haddr[1:0]`` not zero, or to an address not in the table of section 5.2
+gets a two-cycle ERROR response and changes nothing. Writes to read-only registers and bits
+are ignored with an OKAY response. Every other transfer completes with no wait state, and
+the slave answers indirect table accesses through a busy bit rather than wait states.
+
+5.2 Register map
+----------------
+
+The registers are listed below. Rates are in units of 100 kb/s, so the default line rate of
+8,000,000 stands for 800 Gb/s. Times are in ticks of the timer (section 5.4).
+
+========  ===============  ======  =================================================  ==========
+Address   Name             Access  Fields                                             Reset
+========  ===============  ======  =================================================  ==========
+0x000     ID               RO      [31:0] block identifier                            0x43435231
+0x004     STATUS           RO/W1C  see section 5.3                                    see 5.3
+0x010     LINE_RATE        RW      [23:0] line rate, also the first rate of a record  0x7A1200
+0x014     MIN_RATE         RW      [23:0] lowest current rate                         0x0003E8
+0x018     RATE_AI          RW      [23:0] additive increase step                      0x000190
+0x01C     RATE_HAI         RW      [23:0] hyper increase step                         0x000FA0
+0x020     ALPHA            RW      [15:0] ALPHA_INIT, [19:16] G_SHIFT                 0x0008FFFF
+0x024     STAGES           RW      [4:0] FAST_STAGES                                  0x00000005
+0x028     TIMERS           RW      [11:0] RATE_PERIOD, [27:16] ALPHA_PERIOD           0x00370037
+0x02C     BYTE_THRESHOLD   RW      [23:0] threshold in 64-byte units, 0 disables      0x02625A
+0x030     TICK             RW      [15:0] TICK_DIVIDER, core cycles per tick          0x0352
+0x040     IND_CTRL         RW      [2:0] table, [3] write, [24:16] index              0
+0x050     IND_DATA0        RW      bits [31:0] of the table word                      0
+0x054     IND_DATA1        RW      bits [63:32]                                       0
+0x058     IND_DATA2        RW      bits [95:64]                                       0
+0x05C     IND_DATA3        RW      bits [127:96]                                      0
+========  ===============  ======  =================================================  ==========
+
+Bits not named read 0. A period of 0 disables its timer. A ``TICK_DIVIDER`` of 0 acts as 1.
+
+5.3 STATUS
+----------
+
+==========  ==============  ======  ===========================================================
+Bit         Name            Access  Meaning
+==========  ==============  ======  ===========================================================
+0           core_ready      RO      The core is out of reset, has cleared its tables and holds
+                                    a parameter set
+1           param_pending   RO      A parameter write has not yet reached the core
+2           ind_busy        RO      An indirect access is in progress
+3           ind_abort       W1C     An indirect access was lost to a core reset
+4           ind_error       W1C     An indirect access was refused (busy, bad table or write)
+==========  ==============  ======  ===========================================================
+
+After a fabric reset ``ind_busy`` reads 1 until the core reports that no indirect operation
+is outstanding. Bits 3 and 4 reset to 0.
+
+5.4 Parameters
+--------------
+
+A write to any register from 0x010 to 0x030 marks the parameter set for sending. The
+fabric side then sends the whole set to the core as one transfer, so the core never runs on
+a mix of old and new values. ``param_pending`` stays high until the core holds the set that
+the registers read. A parameter change takes effect at an operation boundary in the core.
+
+The timer ticks once every ``TICK_DIVIDER`` core cycles (850 gives 1 us). Stamps and
+periods are 12-bit tick counts, compared modulo 4,096.
+
+5.5 Indirect table access
+-------------------------
+
+A write to ``IND_CTRL`` starts an access to one 128-bit table word and sets ``ind_busy``.
+For a write, ``IND_DATA0`` to ``IND_DATA3`` must hold the word first. When the access ends,
+``ind_busy`` clears and, for a read, ``IND_DATA0`` to ``IND_DATA3`` hold the word. A write
+to ``IND_CTRL`` while ``ind_busy`` is set, a write to a read-only table, or a table number
+above 4 starts nothing and sets ``ind_error``.
+
+The tables are listed below. Word layouts are in section 6.
+
+======  ===============  ==========  ========  ==========================================
+Table   Name             Index       Access    Word
+======  ===============  ==========  ========  ==========================================
+0       Records          record      RW        record word (128 bits)
+1       Member lists     record      RO        member-list word (128 bits)
+2       Statistics       record      RW        statistics word in bits [63:0]
+3       QP map           qp[10:2]    RO        QP-map word in bits [63:0]
+4       Counters         0           RO        block counters (section 6.5)
+======  ===============  ==========  ========  ==========================================
+
+A record or statistics access is one operation of the rate engine, ordered with events,
+timers and membership changes. A record write replaces the word exactly, with no timer
+applied. QP-map reads are served by the membership manager between commands. Member lists
+and the QP map change only through membership commands, so their consistency can't be
+broken from the bus.
+
+6. Table words
+==============
+
+6.1 Record word
+---------------
+
+=============  ============  ==============================================================
+Bits           Field         Meaning
+=============  ============  ==============================================================
+[23:0]         rate          Current rate RC
+[47:24]        target        Target rate RT
+[63:48]        alpha         Alpha, 0xFFFF stands for 1.0
+[87:64]        bytes         Byte counter in 64-byte units
+[92:88]        time_stage    Timer stage counter, saturates at 31
+[97:93]        byte_stage    Byte stage counter, saturates at 31
+[109:98]       rate_stamp    Tick of the last rate change by timer or CNP
+[121:110]      alpha_stamp   Tick of the last alpha change by timer or CNP
+[122]          active        The record has members
+[127:123]                    Zero
+=============  ============  ==============================================================
+
+6.2 Member-list word
+--------------------
+
+Slot s occupies bits [16s+15:16s] as {valid, weight[3:0], qp[10:0]}.
+
+6.3 QP-map word
+---------------
+
+QP q is entry ``q[1:0]`` of word ``q[10:2]``. Entry e occupies bits [16e+15:16e] as
+{valid, record[8:0], slot[2:0], 3'b000}.
+
+6.4 Statistics word
+-------------------
+
+Each counter is 16 bits and saturates at 0xFFFF.
+
+=========  ==============  ===========================================================
+Bits       Name            Counts
+=========  ==============  ===========================================================
+[15:0]     cnp             Congestion notifications applied
+[31:16]    increases       Rate increases (timer or byte counter)
+[47:32]    byte_events     Byte-count events applied
+[63:48]    stale_drops     Events dropped because their QP had left the slot
+=========  ==============  ===========================================================
+
+6.5 Counter word
+----------------
+
+Each counter is 32 bits and wraps. They reset with the core.
+
+=========  ==================  ========================================================
+Bits       Name                Counts
+=========  ==================  ========================================================
+[31:0]     unmapped_events     Events whose QP was a member of no record at lookup
+[63:32]    reserved_events     Events of a reserved type
+[95:64]    rejected_commands   Membership commands rejected
+[127:96]   accepted_events     Events taken at the port
+=========  ==================  ========================================================
+
+7. Ordering where requests meet
+===============================
+
+Every operation that reads or changes a record is issued in one order by the rate engine,
+and each takes effect wholly before or wholly after every other. The cases below state the
+outcome wherever two requests can meet on one address or resource.
+
+==================================  =====================================================================
+Case                                Outcome
+==================================  =====================================================================
+Two events on one record            Applied in arrival order. The second sees the first's result.
+Event and command on one record     Order free. An event whose operation issues after a leave of its QP
+                                    is dropped and counted in ``stale_drops``. An event looked up before
+                                    a join's QP-map write is dropped and counted in ``unmapped_events``.
+Two commands on one QP-map word     Executed one at a time in arrival order, so both take effect.
+Indirect access and event on one    Order free. The access sees the record wholly before or wholly after
+record                              the event.
+Indirect QP-map read and command    The read is served between commands and returns the word before or
+                                    after the whole command.
+Timer expiry and event              The event's operation applies the expired timers itself. A timer
+                                    operation that issues later finds the stamps renewed and changes
+                                    nothing.
+CNP and queued timer operation on   The timer operation checks expiry again on the record that the CNP
+one record                          wrote, so no increase follows the cut.
+==================================  =====================================================================
+
+8. Reset
+========
+
+8.1 Reset lengths and ready outputs
+-----------------------------------
+
+Each reset must be held low for at least 40 ns with both clocks running (16 fabric cycles,
+34 core cycles). That covers the reset synchronizers, the clock-gate latches, the far side's
+synchronizer that must see the reset, and the handshakes that the reset must clear. The two
+resets may be asserted and released in any order and at any time.
+
+While a reset is low, the ready outputs of its domain are held low from the moment of
+assertion, so no transfer is taken at the edge at which a reset asserts. ``evt_ready``,
+``mbr_ready`` and ``rate_valid`` are low during a core reset, and ``ahb_hreadyout`` is low
+during a fabric reset.
+
+8.2 Core reset alone
+--------------------
+
+A core reset empties the event and command buffers, the engine and the splitter, and loses
+every event, command and rate beat in flight. After ``core_rst_n`` rises the core clears
+every table (records, member lists, QP map and statistics) in 256 cycles and waits for a
+parameter set, which the fabric side sends again unasked. ``evt_ready`` and ``mbr_ready``
+rise once both have happened, and ``STATUS.core_ready`` follows. An indirect access in
+flight completes if its answer had left the core. Otherwise it is aborted: ``ind_abort`` is
+set, and ``ind_busy`` clears once the core has left reset with no indirect operation
+outstanding, so a late answer is never taken for a later access. The AHB registers keep
+their values.
+
+8.3 Fabric reset alone
+----------------------
+
+A fabric reset returns every register to its reset value and sends the default parameter
+set to the core again, so the core runs on what the registers read. The core's tables and
+traffic are not disturbed. An indirect access whose request had reached the core is
+completed there, and its answer is discarded. ``ind_busy`` reads 1 until the core has no
+indirect operation outstanding.
+
+``ahb_hreadyout`` is low from the assertion of ``fabric_rst_n`` until the slave's logic has
+left reset, two ``fabric_clk`` edges after ``fabric_rst_n`` rises. A master may start a
+transfer in the first cycle after ``fabric_rst_n`` rises, since the slave extends its address
+phase until it can take it.
+
+8.4 Both resets
+---------------
+
+Both resets together return the block to its power-up state. The core then holds the
+default parameter set once both have ended.

@@ -1,0 +1,521 @@
+==========================================
+Samtsel-CCR specification
+==========================================
+
+1. Design
+=========
+
+Samtsel-CCR is the congestion-control rate coalescer of one 800G port of an AI-training NIC,
+built in ASAP7 for an 850 MHz core clock. A training job opens many queue pairs (QPs) to one
+remote endpoint. The block groups those QPs into one destination record, runs one DCQCN
+recursion per record and splits the record's rate among its members by weight. The same
+outline carries the port's 1,088-bit transmit bus from the west edge to the east edge through
+two scanned register stages.
+
+The block is one hardened level, ``samtsel_ccr``, laid out flat. Its ports, registers and
+table words are given in the Samtsel-CCR interface specification. This document gives the
+function as implemented, the pipeline, the units and their interfaces, the clocking, and the
+floorplan with its main sizes and margins.
+
+2. Units and memories
+=====================
+
+2.1 Units
+---------
+
+The RTL has one module per file. The units are listed below.
+
+=========================  ===================================================================
+Module                     Function
+=========================  ===================================================================
+``samtsel_ccr``            Top level, instances and wiring only
+``ccr_passthru``           Two ranks of 1,088 flops for the transmit bus
+``ccr_evt_intake``         Input register, event buffer with empty bypass, QP-map lookup
+``ccr_qpmap``              QP-map banks, lookup port and command port
+``ccr_membership``         Command buffer, one command at a time, QP-map read-modify-write
+``ccr_rate_engine``        Issue arbiter, record and member-list read-modify-write, DCQCN
+``ccr_mul``                Two-stage unsigned multiplier
+``ccr_stats``              Per-record counters, read-modify-write with bypass
+``ccr_timer_scan``         Tick counter, record sweep, timer operation queue
+``ccr_splitter``           Update buffer, weight sum, reciprocal table, four lanes, beat buffer
+``ccr_indirect``           Core side of indirect table access
+``ccr_init``               Table clearing after a core reset, slot parity, port opening
+``ccr_ahb_regs``           AHB-Lite slave, registers, fabric side of the crossings
+``ccr_cdc_handshake``      Four-phase crossing with held data
+``ccr_sync``               Two-flop synchronizer
+``ccr_reset_sync``         Reset synchronizer, asynchronous assertion
+``ccr_clock_gate``         Clock gate wrapper
+``ccr_sram_256x128``       Wrapper of ``fakeram_256x128``
+``ccr_sram_256x64``        Wrapper of ``fakeram_256x64``
+``ccr_rf_64x64``           Wrapper of ``fakeregfile_64x64``
+=========================  ===================================================================
+
+2.2 Memories
+------------
+
+The ten macros are the ASAP7 fake SRAMs of the installed flow platform. The 256x128 and
+256x64 parts are single-port (one access per cycle, read data in the next cycle, no write
+mask). The 64x64 register file has a read port and a write port with a write mask. Every
+macro has only a typical Liberty view, so its timing carries a 10% derate and every figure
+that rests on it is an estimate.
+
+==================  ====================  =====  ===================================  ==================================
+Table               Macro                 Count  Instances                            Address
+==================  ====================  =====  ===================================  ==================================
+Records             ``fakeram_256x128``   2      ``u_engine/u_record_bank{0,1}``      record r in bank r[0] at r[8:1]
+Member lists        ``fakeram_256x128``   2      ``u_engine/u_member_bank{0,1}``      as records
+Statistics          ``fakeram_256x64``    2      ``u_stats/u_bank{0,1}``              as records
+QP map              ``fakeram_256x64``    2      ``u_qpmap/u_bank{0,1}``              QP q in bank q[2] at q[10:3]
+Event buffer        ``fakeregfile_64x64`` 1      ``u_intake/u_event_buffer``          FIFO
+Command buffer      ``fakeregfile_64x64`` 1      ``u_membership/u_command_buffer``    FIFO
+==================  ====================  =====  ===================================  ==================================
+
+Each wrapper holds its macro as instance ``u_macro``. The project keeps its own behavioural
+model of each macro type in ``models/``, matching the macros' LEF pins, because the kit's
+models do not match the register file's pins and OR their writes.
+
+The single-port models update ``rd_out`` only on a read (``ce_in`` high, ``we_in`` low) and
+hold it otherwise. The register file model writes the masked bits at the ``wclk`` edge when
+``wen_in`` is high and loads ``rdata_out`` at the ``rclk`` edge when ``ren_in`` is high. A
+read and a write of one address at one edge return the old word. The design never relies on
+read data other than that of a read in the previous cycle.
+
+3. Clocks and slots
+===================
+
+Each single-port table alternates between read slots and write slots. ``ccr_init`` drives
+``read_slot``, which toggles every core cycle from the first cycle after the core reset.
+Record, member-list and statistics banks read in read slots and write in write slots, so an
+operation that reads in its issue slot (a read slot) writes three cycles later (a write
+slot), and a read never meets a write. QP-map lookups by events use read slots, and the
+membership manager reads and writes the QP map in write slots.
+
+4. Rate engine
+==============
+
+4.1 Operations
+--------------
+
+Four classes of operation reach the engine, each from a queue:
+
+- events (CNP or byte count) with the record and slot from the QP map;
+- timer operations from the timer scanner;
+- membership operations (join, leave) from the membership manager;
+- indirect table accesses to records, member lists, statistics and counters.
+
+The arbiter serves the classes round-robin and issues at most one operation in each read
+slot, so at most one every two cycles. It issues an operation that can emit rates only when
+the splitter's update buffer has room for every such operation in flight.
+
+4.2 Read-modify-write loop
+--------------------------
+
+An operation issued in read slot t reads its record, member-list and statistics words in
+bank ``record[0]``. The words arrive in cycle t+1. Cycles t+1 and t+2 compute the new words,
+with the multiplier's register between them. The new words are registered at the end of t+2,
+written in write slot t+3 and pushed, with the new rate and member list, into the splitter.
+
+The operation issued in slot t+2 reads its bank before the write of slot t+3, so when both
+name the same record the engine takes the words from the write registers instead of the macro
+outputs (the distance-1 bypass). The operation issued in slot t+4 reads after that write, so
+no other distance needs a bypass. Every operation writes its three words back, changed or not.
+The macro outputs feed the loop unregistered, because a register there would move the write
+to a read slot.
+
+4.3 Event and timer recursion
+-----------------------------
+
+The current tick ``now`` is sampled when the operation issues. A timer has expired when its
+period is not zero and ``(now - stamp) mod 4096`` is at least the period. ``clamp(x)`` is
+``MIN_RATE`` when x is below it, ``LINE_RATE`` when x is above it, and x otherwise. Sums are
+formed without overflow and then limited, so no field wraps at either end of its range.
+
+A congestion notification changes the record as follows, with every right side taken from
+the record as read:
+
+===============  ===============================================================
+Field            New value
+===============  ===============================================================
+target           rate
+rate             clamp(rate - ((rate x alpha) >> 17))
+alpha            alpha + ((0xFFFF - alpha) >> G_SHIFT)
+bytes            0
+time_stage       0
+byte_stage       0
+rate_stamp       now
+alpha_stamp      now
+===============  ===============================================================
+
+Every other operation on an active record applies these steps in order:
+
+1. Alpha timer. If it has expired, alpha becomes ``alpha - (alpha >> G_SHIFT)`` and
+   ``alpha_stamp`` becomes ``now``.
+2. Rate timer. If it has expired, ``time_stage`` counts up (saturating at 31),
+   ``rate_stamp`` becomes ``now``, and an increase is due.
+3. Byte count (byte-count events only). ``bytes`` grows by ``event bytes >> 6``,
+   saturating at 0xFFFFFF. If ``BYTE_THRESHOLD`` is not zero and ``bytes`` has reached it,
+   ``byte_stage`` counts up (saturating at 31), ``bytes`` returns to 0, and an increase is due.
+4. Increase. With the stage counters after steps 2 and 3 and F = ``FAST_STAGES``:
+
+   - both below F: fast recovery, target unchanged;
+   - both at least F: hyper increase, target = min(target + ``RATE_HAI``, ``LINE_RATE``);
+   - otherwise: additive increase, target = min(target + ``RATE_AI``, ``LINE_RATE``);
+
+   and then rate = clamp((rate + target) >> 1).
+
+One operation applies each timer at most once, and at most one increase, however long the
+timer has been expired.
+
+4.4 Membership operations
+-------------------------
+
+A join finds the lowest free slot of the member-list word and writes {1, weight, qp} there.
+If the list was empty, the record is initialised as the interface specification states in
+section 4.1 (rate and target ``LINE_RATE``, alpha ``ALPHA_INIT``, counters and stages 0,
+stamps ``now``, active) and no timer is applied. Otherwise steps 1, 2 and 4 of section 4.3
+apply first. A join to a full list is refused and changes nothing.
+
+A leave clears its slot when the slot still holds the QP, applies steps 1, 2 and 4, and
+clears ``active`` when the list is left empty. The engine returns the outcome and the slot to
+the membership manager.
+
+4.5 Events
+----------
+
+An event names the record and slot that the QP map gave at lookup. If that slot is not valid
+or holds another QP, the event is dropped and counted in the record's ``stale_drops``, and
+nothing else changes. A CNP is applied as in section 4.3. A byte-count event applies steps 1
+to 4. An event that meets an inactive record finds its slot empty, so it is dropped.
+
+4.6 Timer operations and the scanner
+------------------------------------
+
+Every operation checks both timers of its record, so a record under a steady event stream
+still decays and recovers. The timer scanner sweeps the records of each bank in address order
+to find the others. It reads a bank's record word in a read slot that the engine leaves free:
+the bank that the issued operation does not use, both banks when nothing issues, and the
+issued operation's own bank when its words come from the bypass.
+
+A stream to records of one bank leaves that bank no free slot. Each bank therefore has a
+counter of read slots since its last scan read. When it reaches 64, the engine keeps that
+bank free in the next read slot. A sweep of 256 addresses then takes at most 256 x 64 x 2 =
+32,768 cycles (39 us), far inside the 4,096-tick wrap of the stamps at the default tick of
+1 us, and the forced slot costs at most one slot in 64 when every event lands in one bank. A
+workload spread over both banks never triggers it.
+
+A scan read that finds an active record with an expired timer queues a timer operation
+(four entries, a full queue drops the hint, and the next sweep finds the record again). The
+scan read is only a hint. The timer operation checks expiry again on its own read with the
+bypass, so a stale scan read never causes a second increase.
+
+4.7 Statistics
+--------------
+
+``ccr_stats`` follows the engine's slots with its own two banks and the same distance-1
+bypass. The engine reports what each operation did (CNP, increase, byte event, stale drop),
+and the counters add one each, saturating at 0xFFFF. An indirect write replaces the word.
+
+5. Splitter and output
+======================
+
+5.1 Shares
+----------
+
+For each update the splitter adds the weights of the valid slots to the sum s (0 to 120).
+With ``R(s) = floor(2^24 / s)`` from a 128-entry table, the share of slot i with weight w is
+
+- ``0x10000`` (1.0) when w equals s,
+- ``floor(w x R(s) / 2^8)`` otherwise,
+
+a 17-bit value (Q1.16). The member rate is ``floor(rate x share / 2^16)``, 24 bits. A lone
+member therefore receives the record rate exactly, and a share never exceeds w/s.
+
+5.2 Bound on the sum
+--------------------
+
+For n members, the member rates r_i of a record rate R satisfy
+
+    0 <= R - sum(r_i) < n + R x (n + s/256) / 2^16,
+
+which is below 2,177 for any 24-bit rate. The lower bound holds because each share is at most
+w/s. The upper bound follows from ``R(s) > 2^24/s - 1`` and the two truncations.
+
+5.3 Pipeline and latency
+------------------------
+
+The splitter takes updates into a four-entry buffer, computes the sum and the reciprocal,
+then the eight shares, and multiplies four members a cycle in four lanes of ``ccr_mul``
+(24 x 17, two stages). Beats go into an output buffer whose head drives the rate port. The
+splitter launches an update only when the output buffer has room for all of its beats, so
+``rate_ready`` only moves the head of that buffer. With ``rate_ready`` high it sustains one
+beat a cycle, two beats for each update of eight members.
+
+The budget for the event latency (interface specification, section 4.3) is given below.
+
+=====  =============================================================================
+Cycle  Stage
+=====  =============================================================================
+0      Event taken at the port
+1      Buffer bypass, QP-map lookup in a read slot
+2      Entry selected, event queued for issue
+3      Issue in a read slot, record, member-list and statistics reads
+4      Read data, bypass select, multiply first half
+5      Multiply second half, new words registered
+6      Write slot, update pushed into the splitter
+7      Weight sum and reciprocal
+8      Shares
+9      Lane multiply first half
+10     Lane multiply second half, beat into the output buffer
+11     First beat on the port
+=====  =============================================================================
+
+An event that arrives on the other slot parity waits one cycle for a read slot, so the
+budget is 11 or 12 cycles against the bound of 16. The loop of section 4.2 takes no stage
+from this margin.
+
+6. Membership manager
+=====================
+
+The membership manager runs one command at a time to its end, QP-map write included. The
+QP map has no write mask, so a command rewrites a whole word, and two commands in flight on
+one word would lose an entry. A command goes through these steps:
+
+1. Read the QP-map word of its QP (write slot), check the rules of the interface
+   specification, section 3.2, and reject the command if it breaks one.
+2. Hand a membership operation to the engine and wait for its outcome.
+3. If the engine accepted it, write the word back with the QP's entry set to
+   {1, record, slot, 0} for a join or cleared for a leave (write slot).
+
+The join's QP-map write follows the engine's member-list write, and a leave's follows its
+member-list clear. An event looked up before a join's QP-map write is therefore dropped as
+unmapped, and an event looked up before a leave's QP-map write finds its slot cleared and is
+dropped as stale. Either way the command takes effect wholly before or wholly after every
+event. Indirect QP-map reads are served between commands.
+
+7. Clocking, resets and crossings
+=================================
+
+7.1 Clocks
+----------
+
+``core_clk`` (1.176 ns) clocks everything but the AHB slave and the fabric side of the
+crossings, which run on ``fabric_clk`` (2.5 ns). The two are asynchronous. In ``shift`` mode
+both run at 10 ns with ``scan_en`` and ``test_mode`` high.
+
+7.2 Resets
+----------
+
+Each reset enters a ``ccr_reset_sync`` of its domain: asserted asynchronously and released
+after two edges. Logic uses the synchronized reset synchronously, because ASAP7 scan flops
+have no asynchronous reset. The ready outputs of a domain are the AND of their register with
+the synchronized reset's inverse, so they fall at assertion. In ``test_mode`` the raw reset
+bypasses the synchronizer so that scan can control it.
+
+``ccr_clock_gate`` (parameter ``RESET_OPEN`` = 1) ORs the synchronized reset into its enable,
+so a register behind a closed gate still sees the reset. Registers without reset, such as the
+send registers of the crossings, use ``RESET_OPEN`` = 0 and keep their load enable low during
+reset, so a reset never changes data under a pending request. The test enable of every gate
+is ``scan_en``.
+
+7.3 Crossings
+-------------
+
+Three ``ccr_cdc_handshake`` instances cross data between the domains. Each holds its data in
+a send register without reset, loaded only while the handshake is idle, and moves a request
+and an acknowledge through ``ccr_sync`` in four phases. The receiving side captures the data
+when it sees the request, which the data precede by at least two receiving cycles, so the
+data path is bounded (at most one core period) and needs no hold check.
+
+==========================  ============  =====  ==========================================================
+Instance                    Direction     Bits   Word
+==========================  ============  =====  ==========================================================
+``u_param_crossing``        fabric>core   185    Parameter set (section 7.4)
+``u_request_crossing``      fabric>core   141    {data[127:0], index[8:0], table[2:0], write}
+``u_response_crossing``     core>fabric   128    Read data
+==========================  ============  =====  ==========================================================
+
+Three level signals cross from the core into the fabric domain through ``ccr_sync``:
+``core_reset`` (the core's synchronized reset), ``core_ready`` (tables cleared and a
+parameter set held) and ``indirect_outstanding``.
+
+A sender whose receiving side is in reset drops its request and waits for the acknowledge
+to fall before it starts again. A receiver that must not act on a request from before its
+own reset (the request crossing) waits after reset until it has seen the request low. These
+two rules, with the reset length of the interface specification (section 8.1), make every
+handshake finish or restart cleanly after a reset on either side:
+
+- The fabric side marks the parameter set for sending at its own reset and whenever it sees
+  a core reset, and sends it once the core is out of reset.
+- An indirect access lost to a core reset is aborted (``ind_abort``). ``ind_busy`` comes out
+  of a fabric reset set, and after an abort stays set, until the core is out of reset with no
+  indirect operation outstanding. An answer that arrives while no access waits is discarded.
+
+7.4 Parameter word
+------------------
+
+The parameter set crosses as one 185-bit word, from bit 0 upwards:
+``LINE_RATE`` [23:0], ``MIN_RATE`` [47:24], ``RATE_AI`` [71:48], ``RATE_HAI`` [95:72],
+``ALPHA_INIT`` [111:96], ``G_SHIFT`` [115:112], ``FAST_STAGES`` [120:116], ``RATE_PERIOD``
+[132:121], ``ALPHA_PERIOD`` [144:133], ``BYTE_THRESHOLD`` [168:145], ``TICK_DIVIDER``
+[184:169]. The core keeps the last word received in the crossing's receive register.
+
+7.5 Scan
+--------
+
+Every flop is a scan flop except the synchronizer stages in ``ccr_sync`` and
+``ccr_reset_sync``, which must stay plain flops to keep their resolution time. There are nine
+chains, eight on ``core_clk`` and one on ``fabric_clk``, so no chain changes clock, balanced
+within 10%. The pass-through flops are on chains 0 to 7 like the rest and are not gated. The
+scan ports stand in the RTL from the start, with ``scan_out`` tied low until the chains are
+stitched in the layout.
+
+8. Unit interfaces
+==================
+
+Every core-domain unit has ``clk`` (``core_clk``) and ``reset`` (the synchronized core reset,
+active high). Units that gate clocks have ``test_enable`` (``scan_en``). A valid/ready pair
+transfers at an edge where both are high. Signal names below are the module ports.
+
+8.1 Shared core signals
+-----------------------
+
+``ccr_init`` has outputs ``read_slot``, ``init_active`` (high for the 256 cycles of the
+sweep), ``init_address[7:0]`` and ``open`` (sweep done and a parameter set held), and input
+``param_valid`` (a one-cycle pulse when a parameter word arrives). Each unit that owns a
+single-port bank writes zero at ``init_address`` while ``init_active`` is high.
+
+8.2 Event intake
+----------------
+
+======================  ====  ==================================================================
+Port                    Dir   Function
+======================  ====  ==================================================================
+evt_valid, evt_data     in    Event port
+evt_ready               out   Registered. The top ANDs it with the reset's inverse
+open                    in    Ready may rise only while open is high
+lookup_valid            out   QP-map lookup of lookup_qp[10:0], only in read slots
+lookup_entry[15:0]      in    The QP's entry, in the cycle after lookup_valid
+event_valid/ready       out   Mapped event to the engine, with event_cnp (1 CNP, 0 byte),
+                              event_bytes[31:0], event_qp[10:0], event_record[8:0],
+                              event_slot[2:0]
+unmapped_events[31:0]   out   Counters of the counter word
+reserved_events[31:0]   out
+accepted_events[31:0]   out
+======================  ====  ==================================================================
+
+8.3 QP map
+----------
+
+``ccr_qpmap`` serves ``lookup_valid``/``lookup_qp`` in read slots, answering
+``lookup_entry[15:0]`` in the next cycle, and the command port in write slots:
+``command_read``, ``command_write``, ``command_index[8:0]`` (word q[10:2]: bank index[0],
+address index[8:1]) and ``command_write_data[63:0]``, answering
+``command_read_data[63:0]`` in the next cycle.
+
+8.4 Membership manager
+----------------------
+
+======================  ====  ==================================================================
+Port                    Dir   Function
+======================  ====  ==================================================================
+mbr_valid, mbr_data     in    Command port
+mbr_ready               out   Registered. The top ANDs it with the reset's inverse
+open                    in    Ready may rise only while open is high
+command_*               out   QP-map command port (section 8.3)
+member_valid/ready      out   Operation to the engine, with member_leave, member_record[8:0],
+                              member_slot[2:0] (leave), member_qp[10:0], member_weight[3:0]
+member_done             in    One-cycle outcome pulse, with member_accepted and
+                              member_done_slot[2:0]
+qpread_valid/ready      in    Indirect QP-map read of word qpread_index[8:0]
+qpread_done             out   One-cycle pulse with qpread_data[63:0]
+rejected_commands[31:0] out   Counter of the counter word
+======================  ====  ==================================================================
+
+8.5 Rate engine
+---------------
+
+======================  ====  ==================================================================
+Port                    Dir   Function
+======================  ====  ==================================================================
+parameters              in    line_rate, min_rate, rate_ai, rate_hai [23:0], alpha_init[15:0],
+                              g_shift[3:0], fast_stages[4:0], rate_period, alpha_period [11:0],
+                              byte_threshold[23:0]
+now_tick[11:0]          in    Current tick
+event_*                 in    From the intake (section 8.2)
+member_*                in    From the membership manager (section 8.4)
+timer_valid/ready       in    Timer operation on timer_record[8:0]
+ind_valid/ready         in    Indirect access: ind_write, ind_table[2:0] (0, 1, 2 or 4),
+                              ind_index[8:0], ind_write_data[127:0]
+ind_done                out   One-cycle pulse with ind_read_data[127:0]
+counter inputs          in    The four 32-bit counters of the counter word
+stats_issue             out   Read slot: statistics read of stats_record[8:0], with
+                              stats_bypass (same record as the previous operation)
+stats_read_data[63:0]   in    The statistics word after bypass, in the cycle after stats_issue
+stats_update            out   Write slot three cycles after stats_issue, with stats_cnp,
+                              stats_increase, stats_byte_event, stats_stale_drop,
+                              stats_replace and stats_replace_data[63:0]
+scan_address0/1[7:0]    in    The scanner's next address in each bank
+scan_force[1:0]         in    Keep that bank free in the next read slot
+scan_taken[1:0]         out   Registered. The scanner's read of that bank took place in the
+                              previous cycle, and record_data0/1[127:0] hold its word now
+update_valid            out   Write slot: update_rate[23:0] and update_members[127:0]
+update_space[2:0]       in    Free entries of the splitter's update buffer, registered
+======================  ====  ==================================================================
+
+8.6 Statistics, timer scanner, splitter and indirect unit
+---------------------------------------------------------
+
+``ccr_stats`` has the engine's ``stats_*`` ports turned round, with the bypass taken from
+its own write register. ``ccr_timer_scan`` has ``tick_divider``, ``rate_period`` and
+``alpha_period`` in, ``now_tick``, ``scan_address0/1`` and ``scan_force`` out, takes
+``scan_taken`` and ``record_data0/1`` from the engine, and offers
+``timer_valid``/``timer_record`` to it. ``ccr_splitter`` takes ``update_valid``,
+``update_rate`` and ``update_members``, gives ``update_space``, and drives the rate port,
+with ``rate_valid`` registered and ANDed with the reset's inverse at the top.
+
+``ccr_indirect`` takes the request crossing's received word and its one-cycle
+``request_valid`` pulse, hands tables 0, 1, 2 and 4 to the engine and table 3 to the
+membership manager, gives the answer to the response crossing, and drives
+``indirect_outstanding`` from the request until the response handshake has ended.
+
+8.7 Crossing
+------------
+
+``ccr_cdc_handshake`` has parameters ``WIDTH`` and ``WAIT_LOW_AFTER_RESET``. Its source side
+has ``source_clk``, ``source_reset``, ``source_load`` (load ``source_data`` and start, taken
+only while ``source_idle``), ``source_idle`` and ``source_abort`` (the receiving side is in
+reset). Its destination side has ``destination_clk``, ``destination_reset``,
+``destination_valid`` (a one-cycle pulse when a word has been captured) and
+``destination_data``, which holds the last word. It takes ``test_enable`` for its clock
+gates.
+
+9. Floorplan
+============
+
+The outline is a rectangle, taller than wide at 4:3, sized for 52% utilization at the
+floorplan with the macros counted. The macros stand in three columns with 2 um halos. From
+west to east the strips are: the bus pins and the first pass-through rank; column W (QP map
+0, records 0, statistics 0, mirrored so their pins face east); channel 1 (intake,
+membership, engine, statistics logic, scanner, AHB slave, with the two register files at its
+north end); column C (QP map 1, records 1, statistics 1, pins facing west); channel 2
+(splitter, member-list port, rate output at the south end); column E (member lists 0 and 1,
+pins facing west); and the second pass-through rank with the bus pins.
+
+The macros block M1 to M4, so the bus crosses them on M6 and uses M4 and M6 in the channels.
+Bus bit i enters and leaves at the same height on both edges, bit 0 at the south, with pins
+alternating between M4 and M6, and each rank's flops are placed at their bit's height. The
+power grid uses M1 and M2 rails, M5 straps and M8 and M9 straps, and leaves M6 and M7 to the
+bus and signals. Signals route on M2 to M7. The floorplan document gives the sizes that the
+first synthesis fixed.
+
+10. Budgets
+===========
+
+At the slow corner the 1,176 ps period loses 35 ps of uncertainty and 5% OCV, which leaves
+about 1,050 ps for logic and wire. The macro clock-to-output is 218 ps typical, 240 ps with
+the 10% derate, and the loop of section 4.2 starts there. Port budgets count from the mean
+clock arrival: 530 ps for the bus, 470 ps for events and membership, 590 ps for the rate
+output and 1.0 ns for AHB-Lite, and 2.5 ns for every port in ``shift`` mode. A port driver
+is ``BUFx2_ASAP7_75t_R`` and a port load is 5 fF. Registers on port paths, the 2,176
+pass-through flops among them, are clocked within the kit's port-skew window of the mean, so
+the clock tree is balanced across the whole width of the die.
