@@ -271,7 +271,11 @@ A write to ``IND_CTRL`` starts an access to one 128-bit table word and sets ``in
 For a write, ``IND_DATA0`` to ``IND_DATA3`` must hold the word first. When the access ends,
 ``ind_busy`` clears and, for a read, ``IND_DATA0`` to ``IND_DATA3`` hold the word. A write
 to ``IND_CTRL`` while ``ind_busy`` is set, a write to a read-only table, or a table number
-above 4 starts nothing and sets ``ind_error``.
+above 4 starts nothing and sets ``ind_error``. ``IND_CTRL`` then keeps the last access that
+started. An access started while the core is in reset is aborted at once. Every access gets
+an answer from the core, and the answer of a write leaves ``IND_DATA0`` to ``IND_DATA3`` as
+they are. When an answer arrives in the cycle of a bus write to ``IND_DATA``, the answer
+wins.
 
 The tables are listed below. Word layouts are in section 6.
 

@@ -125,9 +125,11 @@ to a read slot.
 4.3 Event and timer recursion
 -----------------------------
 
-The current tick ``now`` is sampled when the operation issues. A timer has expired when its
+The current tick ``now`` and every parameter are sampled when the operation issues, so a
+parameter change takes effect at an operation boundary. A timer has expired when its
 period is not zero and ``(now - stamp) mod 4096`` is at least the period. ``clamp(x)`` is
-``MIN_RATE`` when x is below it, ``LINE_RATE`` when x is above it, and x otherwise. Sums are
+``MIN_RATE`` when x is below it, ``LINE_RATE`` when x is above it, and x otherwise. ``MIN_RATE`` wins when it exceeds
+``LINE_RATE``. Sums are
 formed without overflow and then limited, so no field wraps at either end of its range.
 
 A congestion notification changes the record as follows, with every right side taken from
@@ -176,8 +178,11 @@ stamps ``now``, active) and no timer is applied. Otherwise steps 1, 2 and 4 of s
 apply first. A join to a full list is refused and changes nothing.
 
 A leave clears its slot when the slot still holds the QP, applies steps 1, 2 and 4, and
-clears ``active`` when the list is left empty. The engine returns the outcome and the slot to
-the membership manager.
+clears ``active`` when the list is left empty. A leave whose slot no longer holds the QP is
+refused and changes nothing. A join to a list that has members but an inactive record (only
+an indirect record write can leave it so) applies no timer and sets ``active``. The engine
+returns the outcome and the slot to the membership manager. Bits [127:123] of the record are
+written back as read.
 
 4.5 Events
 ----------
@@ -185,7 +190,8 @@ the membership manager.
 An event names the record and slot that the QP map gave at lookup. If that slot is not valid
 or holds another QP, the event is dropped and counted in the record's ``stale_drops``, and
 nothing else changes. A CNP is applied as in section 4.3. A byte-count event applies steps 1
-to 4. An event that meets an inactive record finds its slot empty, so it is dropped.
+to 4. An event that meets an inactive record is dropped as stale, even in the rare case of an
+indirect record write that left the slot holding its QP.
 
 4.6 Timer operations and the scanner
 ------------------------------------
@@ -250,28 +256,30 @@ splitter launches an update only when the output buffer has room for all of its 
 ``rate_ready`` only moves the head of that buffer. With ``rate_ready`` high it sustains one
 beat a cycle, two beats for each update of eight members.
 
-The budget for the event latency (interface specification, section 4.3) is given below.
+The stages of the event latency (interface specification, section 4.3) are given below.
 
 =====  =============================================================================
 Cycle  Stage
 =====  =============================================================================
-0      Event taken at the port
-1      Buffer bypass, QP-map lookup in a read slot
-2      Entry selected, event queued for issue
-3      Issue in a read slot, record, member-list and statistics reads
-4      Read data, bypass select, multiply first half
-5      Multiply second half, new words registered
-6      Write slot, update pushed into the splitter
-7      Weight sum and reciprocal
-8      Shares
-9      Lane multiply first half
-10     Lane multiply second half, beat into the output buffer
-11     First beat on the port
+0      Event taken into the input register
+1      Buffer bypass into the head register
+2      QP-map lookup in a read slot
+3      Entry selected, event queued for the engine
+4      Grant in the write slot
+5      Issue in the read slot, record, member-list and statistics reads
+6      Read data, bypass select, multiply first half
+7      Multiply second half, new words registered
+8      Write slot, update pushed into the splitter
+9      Weight sum and reciprocal
+10     Shares
+11     Lane multiply first half
+12     Lane multiply second half, beat into the output buffer
+13     First beat on the port
 =====  =============================================================================
 
 An event that arrives on the other slot parity waits one cycle for a read slot, so the
-budget is 11 or 12 cycles against the bound of 16. The loop of section 4.2 takes no stage
-from this margin.
+latency is 13 or 14 cycles against the bound of 16. The loop of section 4.2 takes no stage
+from this margin, and the two cycles left are kept as margin rather than spent.
 
 6. Membership manager
 =====================

@@ -1,0 +1,173 @@
+==========================================
+Samtsel-CCR design review findings
+==========================================
+
+1. Findings
+===========
+
+The plan was reviewed before design work against the requirements alone, by working
+concrete cases through it. A second set of cases was raised later against the plan and the
+requirements. Every finding below holds for the plan as first written. The table gives the
+failing case, its severity, the fix now in the specification, and the testbench run or flow
+run that covers it. Testbench runs are named as in the verification document.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A stream of events to records of one bank takes every read slot of that bank, so the
+       scanner never reads it, its other records never decay or recover, and the 12-bit stamps
+       wrap and hide overdue records.
+     - Serious
+     - Every operation applies its own record's timers. A bypassed operation gives its read
+       slot to the scanner. After 64 read slots without a scan read of a bank, the next slot
+       of that bank goes to the scanner (plan 4.6).
+     - Run ``scanner``; run ``workload`` for the throughput with both banks in use
+   * - R2
+     - A lone member of weight 2 gets a share of 2 x 0x8000, which wraps to 0 in 16 bits, so
+       the QP is paced at rate 0 (weights 1, 4 and 8 alike).
+     - Serious
+     - Shares are Q1.16 (17 bits), lanes multiply 24 x 17, and a member whose weight equals
+       the sum gets the record rate exactly (plan 5.1).
+     - Run ``split``
+   * - R3
+     - Two joins on QPs of one QP-map word: the second reads the word before the first
+       writes it and writes the old entry back, so the first QP is lost from the map.
+     - Serious
+     - One command at a time to its end, QP-map write included. Lookups in read slots, command
+       reads and writes in write slots (plan 6).
+     - Run ``membership``
+   * - R4
+     - A register on the macro outputs moves the write to a read slot, where it collides with
+       the operation two slots later.
+     - Serious
+     - The macro outputs feed the loop unregistered and only the distance-1 bypass exists
+       (plan 4.2). A change needs a new review.
+     - Run ``bypass``; placed timing of the loop (runs table)
+   * - R5
+     - A synchronous reset does not reach flops behind a closed clock gate, so ``rate_valid``
+       keeps its power-up value when ``rate_ready`` is low through reset.
+     - Serious
+     - ``ccr_clock_gate`` ORs the synchronized reset into its enable. The reset length covers
+       the synchronizer, the gate's latch and one more edge (interface 8.1).
+     - Run ``core_reset`` with ``rate_ready`` low through reset; four-state simulation;
+       gate-level runs from random starts
+   * - R6
+     - A core reset loses a queued indirect access and ``ind_busy`` stays set for ever. A
+       fabric reset during an access lets its late answer be taken for the next access.
+     - Serious
+     - The core's reset state crosses into the fabric domain and aborts a lost access. After
+       a fabric reset or an abort, ``ind_busy`` clears only when the core has no access
+       outstanding, and answers that no access waits for are discarded (plan 7.3).
+     - Runs ``core_reset`` and ``fabric_reset``, each reset in every cycle of an indirect
+       read and write, with ``rate_ready`` low
+   * - R7
+     - A fabric reset during a parameter transfer changes the data under the core's capture,
+       and a core reset alone returns the core to defaults while the registers read other
+       values.
+     - Serious
+     - The send register has no reset and loads only while idle. After either reset the fabric
+       side sends its whole set again, and the event port stays closed until the core holds a
+       set (plan 7.3).
+     - Runs ``core_reset``, ``fabric_reset`` and ``both_resets``, each reset in every cycle of
+       a parameter transfer
+   * - R8
+     - The slave's logic leaves reset two fabric cycles after ``fabric_rst_n`` rises, and an
+       AHB address phase can't be stalled, so a first transfer in those cycles is answered
+       OKAY and lost.
+     - Serious
+     - ``ahb_hreadyout`` is low from the reset's assertion until the logic has left reset, so
+       the first address phase is extended (interface 8.3). No waiting rule is needed.
+     - Run ``fabric_reset``: a transfer in the first cycle after ``fabric_rst_n`` rises
+   * - R9
+     - The scanner reads a record whose write is still pending and queues a timer operation
+       that would raise the rate one slot after a cut.
+     - Minor
+     - A timer operation checks expiry again on its own read with the bypass (plan 4.6).
+     - Run ``bypass``: a CNP and a timer operation on one record in adjacent slots
+   * - R10
+     - ``evt_ready`` is still high at the first edge after ``core_rst_n`` falls, so an event is
+       accepted and lost.
+     - Minor
+     - Ready outputs are forced low by the asynchronously asserted reset (plan 7.2).
+     - Runs ``core_reset`` and ``fabric_reset``: no transfer completes at or after the asserting
+       edge
+   * - R11
+     - A first-rank x1 or x2 scan flop drives about 24 fF across the die, 346 ps of slew against
+       the 320 ps limit at SS.
+     - Minor
+     - A stronger first-rank flop or one repeater per bit (floorplan document).
+     - Electrical check of the placed and routed runs
+   * - R12
+     - A placed WNS of -59 ps on the record loop leaves it no room, because the loop can take
+       no further stage.
+     - Minor
+     - The loop itself must have no negative placed slack, besides the 5% gate on the design.
+     - Placement run record: the loop's worst path
+   * - R13
+     - The unit table sums to about 39,000 placed cells at four lanes, so the sizing rule always
+       picks four, and fewer lanes miss the throughput goal.
+     - Minor
+     - ``LANES`` is 4. The planned size is corrected from the first synthesis count.
+     - First synthesis count in the runs table
+   * - R14
+     - The floorplan strip widths left out the 2 um macro halos.
+     - Minor
+     - Widths restated with halos and scaled to the real outline.
+     - Floorplan check script in CI
+   * - R15
+     - Issue happens in read slots only, so the uncontended latency is one cycle longer on the
+       other parity.
+     - Minor
+     - Budget restated for both parities (plan 5.3).
+     - Run ``latency``: the worst of both parities
+
+2. Second review cases
+======================
+
+The cases below were raised against the plan after the first review. The table gives the
+outcome for each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - After the init sweep a record has rate, target and alpha 0, so the first member of a new
+       job is paced at 0, and a reused record keeps the last job's reduced rate and old stamps.
+     - Serious
+     - A join to an empty member list initialises the record from ``LINE_RATE`` and
+       ``ALPHA_INIT`` with zero counters and fresh stamps, and a record whose last member
+       leaves becomes inactive (plan 4.4).
+     - Run ``membership``
+   * - S2
+     - ``ahb_hreadyout`` is high during the two cycles in which the slave's logic is still in
+       reset, so a master's first transfer completes OKAY and is lost.
+     - Serious
+     - ``ahb_hreadyout`` is held low until the logic has left reset (same fix as R8).
+     - Run ``fabric_reset``
+   * - S3
+     - An indirect QP-map write enters through the engine while a join holds a copy of the same
+       QP-map word, and the join's write-back undoes it.
+     - Serious
+     - The QP map and member lists are read-only through the indirect port, and QP-map reads
+       are served by the membership manager between commands (interface 5.5).
+     - Run ``membership``: a write to table 3 is refused, reads race commands
+   * - S4
+     - The clock gate's reset term opens the gate of a send register without reset during a
+       fabric reset, so the register loads new data under a pending request.
+     - Serious
+     - Registers without reset use ``ccr_clock_gate`` with ``RESET_OPEN`` = 0 and keep their
+       load enable low during reset (plan 7.2).
+     - Run ``fabric_reset``: a fabric reset in every cycle of a pending indirect write
