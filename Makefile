@@ -169,3 +169,5 @@ test-audit: $(DESIGN_DIR)/1_synth.v $(LIB_DIR)/contents.sha256
 # ------------------------------------------------------------------
 
 -include flow/layout.mk
+-include flow/backend.mk
+include flow/checks.mk

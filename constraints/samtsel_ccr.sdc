@@ -11,10 +11,6 @@ if {[info exists ::SIGNOFF_MODE]} {
 } elseif {[info exists ::env(SIGNOFF_MODE)]} {
     set mode $::env(SIGNOFF_MODE)
 } else {
-    set mode ""
-}
-set test_inputs_held [expr {$mode ne ""}]
-if {$mode eq ""} {
     set mode func
 }
 if {$mode ni {func shift}} {
@@ -49,13 +45,13 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # Test inputs
 # ------------------------------------------------------------------
 
-# The flow reads this file with no mode set and leaves scan_en and test_mode
-# free, so that placement and repair see the shift paths (hold) and the
-# functional paths together. Sign-off always names a mode and holds them.
-if {$test_inputs_held && $mode eq "func"} {
+# Both test inputs are static within a mode. The flow times func for setup and
+# sources this file again with SIGNOFF_MODE=shift to repair the shift paths'
+# hold, since scan_en switches only at the 10 ns test clock.
+if {$mode eq "func"} {
     # Functional mode: scan shift, gate test enables and reset bypasses are off
     set_case_analysis 0 [get_ports {scan_en test_mode}]
-} elseif {$test_inputs_held} {
+} else {
     # Shift mode: chains shift, every clock gate is open and resets bypass their synchronizers
     set_case_analysis 1 [get_ports {scan_en test_mode}]
 }

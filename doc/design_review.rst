@@ -56,7 +56,7 @@ run that covers it. Testbench runs are named as in the verification document.
      - Serious
      - ``ccr_clock_gate`` ORs the synchronized reset into its enable. The reset length covers
        the synchronizer, the gate's latch and one more edge (interface 8.1).
-     - Run ``core_reset`` with ``rate_ready`` low through reset; four-state simulation;
+     - Run ``reset`` with ``rate_ready`` low through reset; four-state simulation;
        gate-level runs from random starts
    * - R6
      - A core reset loses a queued indirect access and ``ind_busy`` stays set for ever. A
@@ -65,8 +65,8 @@ run that covers it. Testbench runs are named as in the verification document.
      - The core's reset state crosses into the fabric domain and aborts a lost access. After
        a fabric reset or an abort, ``ind_busy`` clears only when the core has no access
        outstanding, and answers that no access waits for are discarded (plan 7.3).
-     - Runs ``core_reset`` and ``fabric_reset``, each reset in every cycle of an indirect
-       read and write, with ``rate_ready`` low
+     - Run ``indirect``: each reset in every cycle of an indirect read and write, with
+       ``rate_ready`` low
    * - R7
      - A fabric reset during a parameter transfer changes the data under the core's capture,
        and a core reset alone returns the core to defaults while the registers read other
@@ -75,8 +75,8 @@ run that covers it. Testbench runs are named as in the verification document.
      - The send register has no reset and loads only while idle. After either reset the fabric
        side sends its whole set again, and the event port stays closed until the core holds a
        set (plan 7.3).
-     - Runs ``core_reset``, ``fabric_reset`` and ``both_resets``, each reset in every cycle of
-       a parameter transfer
+     - Run ``params``: each reset alone and both together, in every cycle of a parameter
+       transfer
    * - R8
      - The slave's logic leaves reset two fabric cycles after ``fabric_rst_n`` rises, and an
        AHB address phase can't be stalled, so a first transfer in those cycles is answered
@@ -84,20 +84,19 @@ run that covers it. Testbench runs are named as in the verification document.
      - Serious
      - ``ahb_hreadyout`` is low from the reset's assertion until the logic has left reset, so
        the first address phase is extended (interface 8.3). No waiting rule is needed.
-     - Run ``fabric_reset``: a transfer in the first cycle after ``fabric_rst_n`` rises
+     - Run ``reset``: a transfer in the first cycle after ``fabric_rst_n`` rises
    * - R9
      - The scanner reads a record whose write is still pending and queues a timer operation
        that would raise the rate one slot after a cut.
      - Minor
      - A timer operation checks expiry again on its own read with the bypass (plan 4.6).
-     - Run ``bypass``: a CNP and a timer operation on one record in adjacent slots
+     - Run ``scanner``: a CNP and a timer operation on one record in adjacent slots
    * - R10
      - ``evt_ready`` is still high at the first edge after ``core_rst_n`` falls, so an event is
        accepted and lost.
      - Minor
      - Ready outputs are forced low by the asynchronously asserted reset (plan 7.2).
-     - Runs ``core_reset`` and ``fabric_reset``: no transfer completes at or after the asserting
-       edge
+     - Run ``reset``: no transfer completes at or after the asserting edge
    * - R11
      - A first-rank x1 or x2 scan flop drives about 24 fF across the die, 346 ps of slew against
        the 320 ps limit at SS.
@@ -156,7 +155,7 @@ outcome for each.
        reset, so a master's first transfer completes OKAY and is lost.
      - Serious
      - ``ahb_hreadyout`` is held low until the logic has left reset (same fix as R8).
-     - Run ``fabric_reset``
+     - Run ``reset``
    * - S3
      - An indirect QP-map write enters through the engine while a join holds a copy of the same
        QP-map word, and the join's write-back undoes it.
@@ -170,4 +169,4 @@ outcome for each.
      - Serious
      - Registers without reset use ``ccr_clock_gate`` with ``RESET_OPEN`` = 0 and keep their
        load enable low during reset (plan 7.2).
-     - Run ``fabric_reset``: a fabric reset in every cycle of a pending indirect write
+     - Run ``indirect``: a fabric reset in every cycle of a pending indirect write

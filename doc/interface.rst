@@ -36,7 +36,7 @@ fabric_rst_n       in     1      Fabric reset, active low, asynchronous
 scan_en            in     1      Scan shift enable, 0 in functional mode
 test_mode          in     1      Test mode, 0 in functional mode
 scan_in            in     9      Scan chain inputs (chains 0 to 7 core_clk, 8 fabric_clk)
-scan_out           out    9      Scan chain outputs
+scan_out           out    9      Scan chain outputs, low while scan_en is low
 =================  =====  =====  ====================================================
 
 2.2 Pass-through bus
@@ -105,7 +105,8 @@ ahb_hresp          out    1      Error response
 3.1 Event word
 --------------
 
-An event of a reserved type is dropped at intake and counted (section 5.5).
+An event of a reserved type is dropped at intake and counted (section 6.5), whether or not
+its QP is mapped.
 
 ==========  =======  ========================================================
 Bits        Field    Meaning

@@ -1,0 +1,245 @@
+==========================================
+Samtsel-CCR verification
+==========================================
+
+1. Testbench
+============
+
+The self-checking testbench ``ccr_tb`` (``tb/ccr_tb.sv``) holds the design once as ``dut``
+with the project's models of the three macro types, and drives it only through its ports.
+It was written from the interface specification and the specification (plan), without
+reference to the RTL. Verilator builds it with ``--binary --timing``. Each run is chosen by
+``+test=NAME``, may take ``+seed=N``, and reads the core period from ``+period_ns``, which
+comes last on the command line. Every random choice comes from one generator of the bench,
+seeded by ``+seed`` or, without it, by the simulator's seed. The fabric clock runs at 2.5 ns
+with a random phase to the core clock. Every run starts with both resets low for exactly 40 ns, ends with
+``BENCH PASS`` as its last line or prints ``BENCH FAIL`` with the time and the expected and
+seen values, and stops at a watchdog (60 us for ``workload``, 150 us for ``scanner``,
+400 us otherwise).
+
+The reference model ``ccr_model_pkg`` (``tb/ccr_model.sv``) is written from the same two
+documents. It holds the 512 records, member lists and statistics words, the 2,048 QP-map
+entries, the counter word and the parameter set, and applies events, membership commands,
+timer increases and indirect writes as plan sections 4 to 6 define them. It computes each
+member rate from the share table of plan section 5.1 and checks every update against the
+sum bound of plan section 5.2. The tick stamps of a record word (bits [121:98]) are not
+modelled, because the tick of an operation is not visible at the ports, and they are left
+out of every record comparison.
+
+1.1 Checks in every cycle
+-------------------------
+
+The checks below run in every run at every rising edge of their clock, from 5 ns on, when
+the power-up reset has acted.
+
+=========================  ====================================================================
+Output                     Check
+=========================  ====================================================================
+``bus_out_*``              Every bit equals its input bit two ``core_clk`` edges earlier, from
+                           the third edge after power-up, also during resets
+``scan_out``               Zero in functional mode
+``evt_ready``,             Low during a core reset, from its assertion (checked 1 ps later),
+``mbr_ready``              and for 256 cycles after its release
+``rate_valid``             Low during a core reset. Once high, it stays high with unchanged
+                           lanes until the beat is taken
+rate beats                 Each taken beat matches the next update of the model in issue
+                           order, lane for lane (valid bits, QP, rate). No update may be
+                           missing when the block goes idle
+``ahb_hreadyout``,         Low during a fabric reset and at the first two fabric edges after
+``ahb_hresp``              it. OKAY with no wait state in idle cycles and for valid
+                           transfers, and the two-cycle ERROR for a size other than word or a
+                           misaligned or unmapped address
+``ahb_hrdata``             Equal to the register or table word that the run expects
+=========================  ====================================================================
+
+1.2 Scoreboard and ordering
+---------------------------
+
+Events and membership commands issue in arrival order within their class, but the order
+between the classes, and between a timer operation and the rest, is free. The scoreboard
+therefore keeps the accepted events and commands in two queues and applies them to the
+model only when a beat shows which came first. A beat is matched against the next event
+that emits, then the next command that emits, then a timer increase of its record where the
+run has live timers. Events and commands that emit nothing are applied when a later update
+of their class is seen, or when the block is idle. A record write whose place among the
+events of its record is free is placed by the first beat that needs it.
+
+The random traffic keeps an event and a command on one record or one QP from being in flight
+together, so that the model's order is the engine's. A sequence number counts as issued
+once an update of a later operation of its class has been seen. The races themselves are
+tested in directed runs, where the bench accepts every outcome that interface section 7
+allows.
+
+2. Runs
+=======
+
+The sign-off runs are listed below in the order of ``design.json``. The names follow the
+plusargs. Findings R1 to R15 and cases S1 to S4 are those of the design review document.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 56 30
+
+   * - Run
+     - Stimulus and checks
+     - Covers
+   * - ``workload``
+     - 256 joins give 16 even and 16 odd records of eight members each. 3,000 congestion
+       notifications then alternate between the banks with ``rate_ready`` high, every beat
+       checked. The update rate is measured from the first to the last update of the
+       stream. Statistics, counters and records are read back
+     - R1 (throughput with both banks in use), R13, power activity
+   * - ``latency``
+     - 48 single events on an idle block, with gaps of 30 to 32 cycles so that both slot
+       parities occur, to records of one, five and eight members and to a record whose
+       members all sit in slots 4 to 7 (one beat). Latency counts from the event transfer
+       to the first ``rate_valid`` of its update
+     - R15, interface 4.3
+   * - ``random +seed=1``, ``random +seed=2``
+     - Random parameters with timers off. Three phases of 3,000 cycles mix events of every
+       type (including reserved types and unmapped QPs), joins, leaves and rejected
+       commands, random ``rate_ready`` and long back-pressure bursts, and random indirect
+       reads and writes of records and statistics, QP-map reads and refused accesses. Every
+       record, list, statistics word, QP-map word of the pool and the counter word are
+       compared after each phase
+     - Model agreement under back-pressure, interface 4.4 and 5.5
+   * - ``split``
+     - A lone member at every weight 1 to 15, in slot 0 and in slot 2. A record of eight
+       members whose weights rise one at a time from 1 to 15 (sums 1 to 120), with
+       notifications between the steps. Record rates 0xFFFFFF, 0xFFFFFE, 0x800000, 1 and
+       120 set by indirect writes, and 24 random member sets. Every member rate is checked
+       exactly and every update against the sum bound
+     - R2
+   * - ``membership``
+     - First join to a cleared record, leave of the last member and rejoin (record, list,
+       QP map and statistics read back). Joins and leaves back to back on QPs of one
+       QP-map word, then events for each QP. Every rejection rule and reserved operation
+       code. Refused indirect accesses (tables 1, 3 and 4 written, tables 5 to 7, an access
+       while busy). QP-map reads racing a command at 25 offsets. Notifications racing a
+       join or leave on their record at 21 offsets, and racing the leave or join of their
+       own QP, with the stale or unmapped drop read back
+     - R3, S1, S3, membership race rule, interface 7
+   * - ``bypass``
+     - 60 notifications to one record back to back (distance 1), to records 20 and 22
+       alternating (distance 2) and to records 20 and 21 alternating. 400 mixed
+       notifications and byte counts over four records with random ``rate_ready``. Record
+       reads and record writes in the middle of a stream to the same record. A statistics
+       write during a stream to the other record of its bank
+     - R4
+   * - ``scanner``
+     - Notifications alternate between records 2 and 4 so that bank 0 is busy in every read
+       slot. Timers of 32 ticks of 16 cycles are switched on, and each of eight other
+       records of bank 0 and three of bank 1 must show a timer increase within
+       32 x 16 + 32 + 32,768 + 200 cycles. Joins and leaves on record 98 and reads of
+       record 96 (both bank 0) run during the stream, and each command's update must come
+       within 300 cycles. Then timers of 40 ticks of one cycle run with ``rate_ready`` low
+       for 1,500 cycles, so that the timer queue fills and drops hints, and every active
+       record must show an increase within 1,800 cycles after ``rate_ready`` returns.
+       Finally 25 notifications are aimed at the scanner's next increase of record 300 from
+       -12 to +12 cycles. No increase may follow a notification by fewer than 37 cycles, and
+       every increase must match the model
+     - R1, R9, round-robin issue (plan 4.1)
+   * - ``params``
+     - Register reset values, masks, read-only registers and bits, ERROR for every bad size
+       and address, IDLE and BUSY transfers, a deselected slave, another slave's wait
+       state, SEQ transfers and reads right behind writes. Then a parameter write followed
+       by a core reset, a fabric reset or both, at 40 ns, starting in each core cycle of
+       the transfer as the run measures it, plus four (26 offsets each on the RTL). After
+       each, the registers are read and a probe
+       record (join, two notifications, byte counts below and at the threshold, record
+       read) shows that the core holds exactly the set the registers read
+     - R7, interface 5
+   * - ``indirect``
+     - An indirect read and an indirect write, each followed by a core or a fabric reset at
+       40 ns starting in each core cycle of the access as the run measures it, plus six (41
+       offsets each on the RTL), every second one
+       with ``rate_ready`` held low and the splitter full. After a core reset the access
+       has either completed with the right word or set ``ind_abort``, and the tables are
+       clear. After a fabric reset the registers hold their reset values, the answer is
+       discarded, the target holds the old or the new word exactly, and records 0, 50 and
+       61 and their statistics are unchanged
+     - R6, S4
+   * - ``reset``
+     - Random traffic, then a core reset alone at a random moment with ``rate_ready`` low
+       before, during and 300 cycles after it. An event and a join offered during the reset
+       must be taken in the first cycle their ready output is high, and ``core_ready`` must
+       read 0 during the reset and 100 cycles after it. Random traffic, then a fabric reset
+       alone in mid-traffic with a write in the first fabric cycle after release, which must
+       read back, while the core's traffic is checked throughout. Random traffic, then both
+       resets together at 40 ns at a random moment, after which registers, counters and
+       tables read their reset values and the probe runs on the default set
+     - R5, R8, R10, S2, interface 8
+
+Every run also covers the first transfers after power-up. An unmapped event and a rejected
+command are offered during the power-up reset and must be taken in the first cycle their
+ready output is high, and a register write is started in the first fabric cycle after
+``fabric_rst_n`` rises and must read back.
+
+3. Figures
+==========
+
+The runs print the figures below. The sign-off reads them as ``bench_`` figures.
+
+========================  ========  ==================================================================
+Line                      Run       Meaning
+========================  ========  ==================================================================
+``update_rate_mps``       workload  Updates per second in millions: (updates - 1) / (cycles from the
+                                    first to the last update x core period)
+``workload_start_ns``     workload  Time of the first update of the stream, start of the power window
+``workload_end_ns``       workload  Time of the last update of the stream, end of the power window
+``event_latency_cycles``  latency   Worst event latency over both slot parities
+========================  ========  ==================================================================
+
+4. Results on the RTL
+=====================
+
+All eleven runs were run on the RTL with the core period of 1.176 ns, through
+``signoff run --only design,bench,coverage`` and by hand. Each passed. By hand, every run
+also passed with eight further seeds, ``random``, ``reset``, ``membership``, ``bypass`` and
+``split`` with 31 more, and every run from random and from all-ones initial values of the
+design and the bench. The figures and the lengths of the runs are given below.
+
+==================  ======  ===========  ===============================================
+Run                 Result  Core cycles  Figures and notes
+==================  ======  ===========  ===============================================
+workload            PASS    10,863       425.2 M updates/s, 3,000 updates in 5,998 cycles
+latency             PASS    4,201        14 cycles worst, 13 best
+random +seed=1      PASS    25,529       1,606 updates
+random +seed=2      PASS    25,785       1,622 updates
+split               PASS    11,624       723 updates
+membership          PASS    13,068       127 updates
+bypass              PASS    3,716        709 updates
+scanner             PASS    48,161       sweep of an idle bank 536 cycles
+params              PASS    58,057       parameter transfer seen in 21 core cycles
+indirect            PASS    114,683      read seen in 30, write in 34 core cycles
+reset               PASS    15,326       1,972 updates
+==================  ======  ===========  ===============================================
+
+The eleven runs take about 2.5 s together on the RTL, and the sign-off bench check, with its
+build, about 40 s. The sign-off coverage check reached 99.7% of the RTL's lines and 99.5% of
+its branches. Not reached are the test-mode branch of ``ccr_reset_sync``, which functional
+runs never select, and two lines of ``ccr_timer_scan``.
+
+The sign-off mutant check could not run on the configuration as it stands. With no mutant
+on, ten runs fail on the RTL as Yosys reads it, while they pass on the RTL itself. A join of
+a QP in QP-map bank 1 (QP 30, 501 or 918, say) then leaves its QP-map word at zero. The
+difference disappears when ``ccr_membership`` alone is simulated as written. With that
+module kept out of the draw, 27 of 30 mutants over all modules and 17 of 20 in control logic
+were caught. The survivors are a clock-gate enable held open, a spare QP-map bit, the event
+buffer's read enable held high, an inverted acknowledge in the parameter capture, a frozen
+round-robin pointer and the reset value of the indirect unit's QP-map read request. None of
+them made a run fail.
+
+5. Limits
+=========
+
+The following are not checked by this testbench:
+
+- The tick stamps of the record word, whose values depend on the tick at which an operation
+  issues. Timers are checked by bounds in ``scanner`` only.
+- Changes of ``TIMERS`` and ``TICK_DIVIDER`` across a reset in ``params``, since the probe
+  record cannot show them within a run. Their registers are read back.
+- The exact cycle at which ``ind_busy`` clears after a fabric reset, which the specification
+  leaves open.
+- Scan shift, which its own simulation covers, and unknown values, which the four-state
+  simulation covers.

@@ -1,0 +1,74 @@
+# ------------------------------------------------------------------
+# checks.mk    Verification, sign-off and CI targets
+# ------------------------------------------------------------------
+
+SIGNOFF        ?= signoff
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+SIGNOFF_OUT    := $(BUILD_DIR)/signoff
+FINAL_NETLIST  ?= $(DESIGN_DIR)/6_final.v
+EARLY_ODB      ?= $(DESIGN_DIR)/3_1_place_gp.odb
+
+.PHONY: bench function early fourstate fourstate-netlist test-fourstate scanshift test-scanshift \
+        own-faults ci signoff signoff-run own-signoff
+
+# ------------------------------------------------------------------
+# Function
+# ------------------------------------------------------------------
+
+# Testbench on the RTL, with the locked limits compared
+bench:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
+
+# Testbench, coverage and mutants
+function:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
+
+# No control output unknown after reset, on the RTL
+fourstate:
+	bash tests/fourstate/run.sh rtl
+
+# The same on the synthesized netlist
+fourstate-netlist: $(DESIGN_DIR)/1_synth.v
+	bash tests/fourstate/run.sh netlist $<
+
+# Scan shift through every chain of the final netlist
+scanshift: $(FINAL_NETLIST)
+	bash tests/scanshift/run.sh $<
+
+# ------------------------------------------------------------------
+# Own checks on planted faults
+# ------------------------------------------------------------------
+
+test-fourstate:
+	bash tests/fourstate/run.sh cases
+
+test-scanshift:
+	bash tests/scanshift/run.sh selftest
+
+own-faults: test-restricted-lib test-audit test-check-floorplan test-fourstate test-scanshift
+
+# ------------------------------------------------------------------
+# Constraints and taps on the placed design
+# ------------------------------------------------------------------
+
+early: $(EARLY_ODB)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $< --out $(SIGNOFF_OUT)/early
+
+# ------------------------------------------------------------------
+# CI
+# ------------------------------------------------------------------
+
+# Function, then the flow through global placement with the floorplan
+# check, the early sign-off on that database, and the own checks' faults
+ci: function fourstate ci-place early own-faults
+
+# ------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------
+
+signoff-run:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/$(DESIGN)
+
+own-signoff: fourstate fourstate-netlist scanshift audit check-floorplan clock-report
+
+signoff: final views signoff-run own-signoff
