@@ -137,7 +137,8 @@ plusargs. Findings R1 to R15 and cases S1 to S4 are those of the design review d
        record must show an increase within 1,800 cycles after ``rate_ready`` returns.
        Finally 25 notifications are aimed at the scanner's next increase of record 300 from
        -12 to +12 cycles. No increase may follow a notification by fewer than 37 cycles, and
-       every increase must match the model
+       every increase must match the model. Last, a timer flood on records 128 to 255 with
+       one-tick periods, during which every notification must leave within 18 cycles
      - R1, R9, round-robin issue (plan 4.1)
    * - ``params``
      - Register reset values, masks, read-only registers and bits, ERROR for every bad size
@@ -220,15 +221,26 @@ build, about 40 s. The sign-off coverage check reached 99.7% of the RTL's lines 
 its branches. Not reached are the test-mode branch of ``ccr_reset_sync``, which functional
 runs never select, and two lines of ``ccr_timer_scan``.
 
-The sign-off mutant check could not run on the configuration as it stands. With no mutant
-on, ten runs fail on the RTL as Yosys reads it, while they pass on the RTL itself. A join of
-a QP in QP-map bank 1 (QP 30, 501 or 918, say) then leaves its QP-map word at zero. The
-difference disappears when ``ccr_membership`` alone is simulated as written. With that
-module kept out of the draw, 27 of 30 mutants over all modules and 17 of 20 in control logic
-were caught. The survivors are a clock-gate enable held open, a spare QP-map bit, the event
-buffer's read enable held high, an inverted acknowledge in the parameter capture, a frozen
-round-robin pointer and the reset value of the indirect unit's QP-map read request. None of
-them made a run fail.
+The sign-off mutant check first failed with no mutant on, because Verilator 5.046 reads the
+Yosys form of a left-side indexed select with a variable base (the QP-map entry edit in
+``ccr_membership``) as if the base were always 0. The entry edit now merges four fixed fields
+with a one-hot select. ``signoff run --only design,bench,coverage,mutants`` then caught 27 of
+30 mutants over all modules (two more were proved equivalent) and 19 of 20 in control logic.
+A frozen round-robin pointer in the engine survived the first draw and is now caught by a
+timer flood at the end of ``scanner``, which activates records 128 to 255 with one-tick
+periods and requires every notification's latency to stay within 18 cycles (the correct
+design gives 13 to 15, the mutant 239).
+
+The survivors of that run, none of which made a run fail, are listed below with the reason no
+port shows them.
+
+- ``u_engine.u_param_gate`` enable held open: the parameter snapshot reloads every cycle,
+  which differs only if a parameter word lands between an operation's issue and its finish.
+  The model would have to accept old or new parameters per operation to test it.
+- QP-map bank 1 ``wd_in[34]`` stuck at 0: a spare bit, always 0.
+- Event buffer ``ren_in`` held high: the read data is used only after a real read.
+- Inverted acknowledge in the parameter capture: the capture repeats one cycle later with the
+  same held data, inside the crossing's own synchronizer uncertainty.
 
 5. Limits
 =========

@@ -224,11 +224,26 @@ module ccr_membership (
         .gated_clk   (word_clk)
     );
 
+    // Entry edit
+    // Each entry is chosen by a fixed field select, not by an indexed select
+    // on the left side. Yosys turns that into a select with a negative base,
+    // which Verilator reads as base 0, so the edit would miss entries 1 to 3.
+    wire [3:0]  entry_onehot = 4'b0001 << qp_q[1:0];
+    wire [63:0] edited_word;
+
+    genvar position;
+
+    generate
+        for (position = 0; position < 4; position = position + 1) begin : entry_edit
+            assign edited_word[16*position +: 16] = entry_onehot[position] ? new_entry : word_q[16*position +: 16];
+        end
+    endgenerate
+
     always @(posedge word_clk) begin
         if (state_q == CAPTURE)
             word_q <= command_read_data;
         else
-            word_q[16 * qp_q[1:0] +: 16] <= new_entry;
+            word_q <= edited_word;
     end
 
     assign command_write_data = word_q;
