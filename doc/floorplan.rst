@@ -1,0 +1,204 @@
+==========================================
+Samtsel-CCR floorplan
+==========================================
+
+1. Outline
+==========
+
+The floorplan follows the data flow given in the Samtsel-CCR specification, section 9. The
+transmit bus crosses the die from west to east, the ten macros stand in three columns across
+its path, and the logic fills the two channels between the columns. The flow scripts find
+every object by query (macro masters and instance names, port names, pin heights), so the
+floorplan follows the netlist without a list of coordinates.
+
+The core is sized for 52% utilization at the floorplan, with the macros counted. The cell
+area is that of the synthesized netlist after the scan swap of section 5, so the scan flops
+and their temporary SI tie cells are counted. The die is 3 by 4 units of whole rows
+(0.27 um), so its height to width ratio is exactly 4:3, and the core sits 1.08 um (four rows,
+twenty sites) inside it on every side. The outline is derived again from each synthesis until
+the RTL is frozen. The figures of the current netlist are listed below.
+
+=================================  ======================
+Figure                             Value
+=================================  ======================
+Cell area after the scan swap      6,631 um2
+Macro area                         8,895 um2
+Core                               150.12 x 200.88 um
+Die                                152.28 x 203.04 um
+Utilization at the floorplan       52.1% (taps counted)
+Planned estimate                   145 x 193 um core
+=================================  ======================
+
+2. Macro columns
+================
+
+Each column is one macro wide plus a 2 um halo on each side (20.72 um). The strips and
+channels share the rest of the core width in the ratio of the planned widths, so they grow
+with the cell area and the columns do not. The strips of the current outline are these.
+
+==============  =============  ==============  ================================================
+Strip           Planned (um)   Current (um)    Contents
+==============  =============  ==============  ================================================
+West strip      7              7.2             Bus pins, port buffers, first pass-through rank
+Column W        20.7           20.7            QP map 0, records 0, statistics 0 (mirrored)
+Channel 1       42             43.0            Intake, membership, engine, statistics, AHB
+Column C        20.7           20.7            QP map 1, records 1, statistics 1
+Channel 2       30             30.7            Splitter, member-list port, rate output
+Column E        20.7           20.7            Member lists 0 and 1
+East strip      7              7.2             Second pass-through rank, port buffers, pins
+==============  =============  ==============  ================================================
+
+Every macro has its pins on the left edge of its M4 layer. Column W is mirrored (MY) so that
+its pins face east into channel 1, and columns C and E are unmirrored, facing west into
+channels 1 and 2. Each column is a stack from the core's south edge, north to south QP map,
+records and statistics (member list 1 over member list 0 in column E), with 4 um between
+macros, so the two halos fill the gap and no short row is left between or under them. The
+event buffer (mirrored) and the command buffer stand at the north end of channel 1, flush
+with the core's north edge, with three equal gaps across the channel.
+
+A macro origin lies on an M4 track in y (a multiple of 0.048 um), which puts every pin on a
+track, and on the site grid in x. The halo is recorded on each instance. Rows are cut 2 um
+around each macro, and the taps (``TAPCELL_ASAP7_75t_R``) stand at both ends of every row
+segment and at most 25 um apart, so the short segments beside the macros are tapped too.
+
+Channels narrower than 8 um between the halos of two macros side by side carry those macros'
+pin wiring. The placer would fill them with logic and overflow routing at their mouths, so a
+soft placement blockage covers each. The current outline has three, beside and between the
+two register files. The floorplan is shown below with its M8 straps.
+
+.. image:: img/floorplan.png
+   :width: 50%
+
+3. Pins
+=======
+
+Bus bit i (``bus_*_data[i]`` for i below 1,024, ``bus_*_side[i-1024]`` above) enters on the
+west edge and leaves on the east edge at the same height, bit 0 at the south. Even bits use
+M4 and odd bits M6, so each layer holds a pin every other bit. The bits share the core height
+evenly, except for power bands of 2.8 um every 12.96 um that take the M8 straps of section 6.
+A pin lies on a track of its layer, and an M4 pin keeps 0.048 um from the M2 rails, whose via
+stacks to M5 take the M4 tracks beside them. The other pins are placed by the pin placer in
+the regions below, on M5 and M7, at least 0.192 um apart.
+
+======================================  ======  ===============================================
+Ports                                   Edge    Region
+======================================  ======  ===============================================
+``bus_in_*``                            West    Whole core height, outside the power bands
+``bus_out_*``                           East    Same heights as ``bus_in_*``
+``evt_*``                               North   Channel 1, westmost part, over the event buffer
+``mbr_*``                               North   Channel 1, next part east
+``ahb_*``                               North   Channel 1, next part east
+Clocks and resets                       North   Channel 1, east end, nearest the die's centre
+``rate_*``                              South   Channel 2
+``scan_*``, ``test_mode``               South   Channel 1
+======================================  ======  ===============================================
+
+Every switching port drives or is driven by its own ``BUFx2`` port buffer, which the flow
+adds before placement.
+
+4. Pass-through ranks
+=====================
+
+The first rank stands in the west strip and the second in the east strip. Each flop and its
+port buffer are placed by query on the row at their bit's pin height (or at most two rows
+away where the taps leave no room), buffer outermost, and locked, so that every bus wire can
+run straight across the die.
+
+A first-rank flop drives about 150 um of wire to the second rank. At the slow corner a lumped
+26 fF load gives an output slew of 376 ps for ``SDFHx1``, 201 ps for ``SDFHx2``, 151 ps for
+``SDFHx3`` and 107 ps for ``SDFHx4``, against the 320 ps limit. The first rank is
+``SDFHx3``. It keeps half the limit as margin for wire resistance and a wider outline, adds
+0.03 um2 a bit over ``SDFHx1``, and needs no repeater, which would be 1,088 more cells to
+place by query in the middle of the channels that hold the logic. The placed design below
+shows both ranks along the edges and the logic in the two channels.
+
+.. image:: img/placement.png
+   :width: 50%
+
+5. Scan swap
+============
+
+``scan_replace`` crashes on ASAP7, so a short odb script rebuilds each flop as its scan twin:
+``DFFHQNx<n>`` becomes ``SDFHx<n>`` of the same threshold flavour, and ``DFFLQNx<n>``
+becomes ``SDFLx<n>``, the first rank at x3 or more. The synchronizer stages (register
+``stage_q`` of ``ccr_sync`` and ``ccr_reset_sync``) keep their plain flops. SE is tied to the
+``scan_en`` port net. Until the chains are stitched, each SI pin has a tie-low cell of its
+own beside it.
+
+Both twins have only QN, so a ``DFFHQN`` swap keeps its function unchanged. A flop with a Q
+output (``DFFHQx4``, ``DFFLQx4``) gets an inverter ahead of D, so that its QN gives the old
+Q. The restricted libraries leave out those flops, so the current netlist has none. The swap
+was checked on a small netlist of one flop of each kind, a first-rank flop and a
+synchronizer stage by a bounded equivalence check (Yosys ``sat``, 12 cycles from an
+undefined state, ``scan_en`` low, the first three cycles not compared). It passed, and a copy
+with the inverter left out failed.
+
+6. Power grid
+=============
+
+The grid runs from the M1 and M2 rails up to M8 and M9 straps, which stand for the chip's
+supply bumps. M6 and M7 carry no straps, so that the bus crosses the columns on M6 and signals
+keep M7. Signals route on M2 to M7 and clocks on M4 to M7. The supply nets are ``VDD`` and
+``VSS``, with block pins on M9. The layers are set out below.
+
+=====  ==========  ===========  ==============================================  ===============
+Layer  Direction   Width (um)   Pitch                                           Connects to
+=====  ==========  ===========  ==============================================  ===============
+M1     Horizontal  0.018        Every row edge                                  M2
+M2     Horizontal  0.018        Every row edge                                  M5
+M5     Vertical    0.12         2.7 um each net, VDD and VSS 1.35 um apart      M8
+M5     Vertical    0.12         0.9 um each net over every macro                Macro M4, M8
+M8     Horizontal  0.8          One strap of each net in every power band,      M9
+                                1.0 um apart, bands 12.96 um apart
+M9     Vertical    1.6          25.92 um each net, VDD and VSS 12.96 um apart   Block pins
+=====  ==========  ===========  ==============================================  ===============
+
+The via arrays from M5 to M8 use a cut pitch of 0.078 um and at most eight rows, and those from
+M8 to M9 a cut pitch of 0.114 um. The default arrays break the deck's V6, V7 and V8 spacing,
+and taller arrays would land M6 shapes over the deck's 0.64 um limit across M6. The two M8
+straps of a band stand 1.0 um apart, the deck's spacing for long edges. The floorplan stage
+checks that every macro, tap and pin reaches the grid, and placement repeats the check once
+every cell stands on a row.
+
+The strap pitches were set by OpenROAD's static drop analysis of a placed database at the slow
+corner (0.63 V), with an input activity of 0.1, the macro powers of the requirements (1.5 mW
+for a 256x128 macro, 0.8 mW for a smaller one) and 16 um bumps 50 um apart on each net. The
+figures are estimates that rest on the typical-only macro views, and sign-off repeats the
+analysis with the workload's activity. The worst drop on ``VDD`` for each grid tried is
+listed below, against the 3% limit.
+
+=====================================================================  ==============
+Grid                                                                   Worst drop
+=====================================================================  ==============
+M5 every 10.8 um each net, one M8 net a band (1.6 um), macros 3.6 um   13.6%
+M8 straps of both nets in every band                                   9.2%
+Then M5 every 5.4 um each net                                          4.7%
+Then M5 every 2.7 um each net, macros every 0.9 um (this grid)         2.4%
+=====================================================================  ==============
+
+On the placement of the current netlist this grid gives 2.7% on ``VDD`` and 2.3% on ``VSS``.
+
+7. Floorplan check
+==================
+
+The floorplan check holds a placed database and the flow's settings to the targets below, and
+fails on any miss. CI runs it on the global placement, and a planted copy with one macro moved,
+turned and taken off its tracks shows that it fails.
+
+==========================  =====================================================================
+Item                        Target
+==========================  =====================================================================
+Outline                     Height to width 4:3 within 0.1%, die origin at 0
+Utilization                 52% at the floorplan checkpoint within 1 point, taps counted
+Macros                      Ten, each inside the core, on the manufacturing grid, pins on M4
+                            tracks, in its column and orientation (column W MY, the rest R0)
+Keep-outs                   A halo of at least 2 um on each macro, no instance inside any halo
+Pins                        Every signal pin on its edge, bus bit i level on both edges, rising
+                            with i, M4 for even and M6 for odd bits
+Routing layers              Signals M2 to M7, clocks within M2 to M7, pins within M2 to M7
+Pass-through ranks          2,176 flops in their strips within two rows of their bit's height,
+                            the first rank at x3 or stronger
+Scan flops                  Every flop but the synchronizer stages a scan flop on ``scan_en``
+Scan chains                 Before stitching every SI tied low, after it nine chains from
+                            ``scan_in[k]`` to ``scan_out[k]``, every scan flop on one, within 10%
+==========================  =====================================================================

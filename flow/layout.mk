@@ -1,0 +1,121 @@
+# ------------------------------------------------------------------
+# layout.mk    Floorplan, power grid and placement stages
+# ------------------------------------------------------------------
+
+LAYOUT_THREADS := 8
+SDC_FILE       := constraints/$(DESIGN).sdc
+CHECK_ODB      ?= $(DESIGN_DIR)/3_place.odb
+
+LAYOUT_SETUP   := flow/openroad_setup.tcl $(LIB_DIR)/contents.sha256
+
+.PHONY: floorplan pdn place-global place ci-place check-floorplan test-check-floorplan layout-images
+
+# Runs one OpenROAD stage script, keeps its log and its time.
+# Arguments: script, log name, environment
+define openroad_stage
+	@mkdir -p $(LOG_DIR) $(REPORT_DIR)
+	@start=$$(date +%s); \
+	RESULTS_DIR=$(DESIGN_DIR) REPORTS_DIR=$(REPORT_DIR) $(3) \
+	$(OPENROAD) -threads $(LAYOUT_THREADS) -no_init -no_splash -exit $(1) > $(LOG_DIR)/$(2).log 2>&1 || \
+	    { grep -v 'STA-1212\|STA-1111' $(LOG_DIR)/$(2).log | tail -30; exit 1; }; \
+	echo "$(2): $$(( $$(date +%s) - start )) s" | tee -a $(REPORT_DIR)/layout_times.txt
+endef
+
+# ------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------
+
+floorplan_INPUTS   := $(LAYOUT_SETUP) flow/floorplan.tcl flow/scan_swap.tcl $(DESIGN_DIR)/1_synth.v
+floorplan_SETTINGS := $(LAYOUT_THREADS)
+$(eval $(call stage,floorplan))
+
+floorplan: $(DESIGN_DIR)/2_floorplan.odb
+
+$(DESIGN_DIR)/2_floorplan.odb: $(STAMP_DIR)/floorplan.stamp
+	$(call openroad_stage,flow/floorplan.tcl,2_floorplan,SYNTH_NETLIST=$(DESIGN_DIR)/1_synth.v)
+
+# ------------------------------------------------------------------
+# Power grid
+# ------------------------------------------------------------------
+
+pdn_INPUTS   := $(LAYOUT_SETUP) flow/pdn.tcl $(DESIGN_DIR)/2_floorplan.odb
+pdn_SETTINGS := $(LAYOUT_THREADS)
+$(eval $(call stage,pdn))
+
+pdn: $(DESIGN_DIR)/2_pdn.odb
+
+$(DESIGN_DIR)/2_pdn.odb: $(STAMP_DIR)/pdn.stamp
+	$(call openroad_stage,flow/pdn.tcl,2_pdn,)
+
+# ------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------
+
+place_global_INPUTS   := $(LAYOUT_SETUP) flow/place.tcl $(SDC_FILE) $(DESIGN_DIR)/2_pdn.odb
+place_global_SETTINGS := $(LAYOUT_THREADS)
+$(eval $(call stage,place_global))
+
+place-global: $(DESIGN_DIR)/3_1_place_gp.odb
+
+$(DESIGN_DIR)/3_1_place_gp.odb: $(STAMP_DIR)/place_global.stamp
+	$(call openroad_stage,flow/place.tcl,3_1_place_gp,PLACE_STEP=global SDC_FILE=$(SDC_FILE))
+
+place_INPUTS   := $(LAYOUT_SETUP) flow/place.tcl $(SDC_FILE) $(DESIGN_DIR)/3_1_place_gp.odb
+place_SETTINGS := $(LAYOUT_THREADS)
+$(eval $(call stage,place))
+
+place: $(DESIGN_DIR)/3_place.odb
+
+$(DESIGN_DIR)/3_place.odb: $(STAMP_DIR)/place.stamp
+	$(call openroad_stage,flow/place.tcl,3_place,PLACE_STEP=detail SDC_FILE=$(SDC_FILE))
+	@cat $(REPORT_DIR)/3_place_summary.txt
+
+$(DESIGN_DIR)/3_place.def: $(DESIGN_DIR)/3_place.odb
+
+# ------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------
+
+# Holds a placed database to the floorplan and scan targets
+define check_floorplan
+	@mkdir -p $(LOG_DIR)
+	CHECK_ODB=$(1) $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl \
+	    2>&1 | tee $(LOG_DIR)/check_floorplan.log; exit $${PIPESTATUS[0]}
+endef
+
+# CI: synthesis through global placement, then the floorplan targets
+ci-place: $(DESIGN_DIR)/3_1_place_gp.odb
+	$(call check_floorplan,$<)
+
+check-floorplan: $(CHECK_ODB)
+	$(call check_floorplan,$<)
+
+# A copy of the global placement with one macro moved over placed cells,
+# off its tracks and turned, which the check must reject
+PLANTED_DIR := $(DESIGN_DIR)/tests/check_floorplan
+
+test-check-floorplan: $(DESIGN_DIR)/3_1_place_gp.odb
+	@mkdir -p $(PLANTED_DIR) $(LOG_DIR)
+	@PLANT_FROM=$< PLANT_TO=$(PLANTED_DIR)/planted.odb \
+	    $(OPENROAD) -no_init -no_splash -exit tests/cases/check_floorplan/plant_bad_macro.tcl \
+	    > $(LOG_DIR)/test_check_floorplan_plant.log 2>&1 || { tail -20 $(LOG_DIR)/test_check_floorplan_plant.log; exit 1; }
+	@if CHECK_ODB=$(PLANTED_DIR)/planted.odb FLOORPLAN_ODB=$(DESIGN_DIR)/2_floorplan.odb \
+	        $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl \
+	        > $(LOG_DIR)/test_check_floorplan.log 2>&1; then \
+	    cat $(LOG_DIR)/test_check_floorplan.log; \
+	    echo "test-check-floorplan: FAIL, the planted placement passed"; exit 1; fi
+	@grep "FAIL" $(LOG_DIR)/test_check_floorplan.log || \
+	    { tail -5 $(LOG_DIR)/test_check_floorplan.log; echo "test-check-floorplan: FAIL, the check stopped without a verdict"; exit 1; }
+	@echo "test-check-floorplan: PASS, the planted placement was rejected"
+
+# ------------------------------------------------------------------
+# Pictures
+# ------------------------------------------------------------------
+
+layout-images: $(DESIGN_DIR)/2_pdn.odb $(DESIGN_DIR)/3_place.odb
+	@mkdir -p $(REPORT_DIR) $(LOG_DIR)
+	@for stage in 2_pdn 3_place; do \
+	    QT_QPA_PLATFORM=offscreen IMAGE_ODB=$(DESIGN_DIR)/$$stage.odb IMAGE_DIR=$(REPORT_DIR) IMAGE_NAME=$$stage \
+	    timeout 300 $(OPENROAD) -gui -no_init -no_splash flow/layout_images.tcl > $(LOG_DIR)/layout_images_$$stage.log 2>&1 || \
+	        { tail -5 $(LOG_DIR)/layout_images_$$stage.log; exit 1; }; done
+	@ls $(REPORT_DIR)/*.png
