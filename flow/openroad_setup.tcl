@@ -52,6 +52,15 @@ proc load_design {path} {
     if {[llength [[ord::get_db_block] getTrackGrids]]} {
         set_routing_layers -signal M2-M7 -clock M4-M7
     }
+
+    # The locked edge cells (pass-through ranks and their port buffers) keep
+    # their size, because a resized one grows into its locked neighbour and
+    # no legalizer may move either.
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] eq "LOCKED"} {
+            $inst setDoNotTouch 1
+        }
+    }
 }
 
 # ------------------------------------------------------------------

@@ -1,0 +1,523 @@
+# ------------------------------------------------------------------
+# cts.tcl    Clock trees, macro clocks and timing repair
+# ------------------------------------------------------------------
+
+# CTS_STEP is "tree" (checkpoint 4_1_cts) or "repair" (4_cts). Each step
+# reads the SDC once: OpenSTA crashes when set_load reaches the supply ports
+# of a design whose timing graph is already built, as a second read would.
+source flow/openroad_setup.tcl
+set step $::env(CTS_STEP)
+if {$step eq "tree"} {
+    load_design $::env(RESULTS_DIR)/3_scan.odb
+} else {
+    load_design $::env(RESULTS_DIR)/4_1_cts.odb
+    set ::clock_tree_built 1
+}
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+set dbu   [$block getDbUnitsPerMicron]
+
+utl::teeStringBegin
+read_sdc $::env(SDC_FILE)
+if {[regexp {\[WARNING STA-} [utl::teeStringEnd]]} {
+    error "cts: the SDC raised warnings"
+}
+
+proc plain_name {object} {
+    return [string map {\\ ""} [$object getName]]
+}
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+# Setup and hold slack over both corners, in ps
+proc timing_summary {label} {
+    set values {}
+    foreach side {max min} {
+        lappend values [sta::time_sta_ui [sta::worst_slack_cmd $side]]
+        lappend values [sta::time_sta_ui [sta::total_negative_slack_cmd $side]]
+    }
+    puts [format "%s: setup WNS %.1f ps, TNS %.1f ps; hold WNS %.1f ps, TNS %.1f ps" $label {*}$values]
+}
+
+proc pin_point {iterm} {
+    set box [$iterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# ------------------------------------------------------------------
+# Clock wires
+# ------------------------------------------------------------------
+
+# Clock nets route on M4 to M7. The platform's clock estimate of 51 ohm/um
+# is far above those layers' 12 to 20 ohm/um and would size the tree for
+# wires that are never built.
+set_wire_rc -clock -layer M5
+
+if {$step eq "tree"} {
+
+# ------------------------------------------------------------------
+# Macro clock pins
+# ------------------------------------------------------------------
+
+# The tree builder puts the macros on a tree of their own, balanced apart
+# from the registers. Their clock pins leave the net for the build and are
+# hung on the register tree afterwards.
+set macro_clocks {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "is_clock==1"] {
+        set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+        set net [$iterm getNet]
+        if {$net ne "NULL"} {
+            set clock [get_name [lindex [get_property $pin clocks] 0]]
+            lappend macro_clocks [list $iterm $net $clock]
+            $iterm disconnect
+        }
+    }
+}
+puts "cts: [llength $macro_clocks] macro clock pins taken off their nets"
+
+# ------------------------------------------------------------------
+# Tree
+# ------------------------------------------------------------------
+
+# RVT and LVT buffers only. The tree builder stops splitting a region at
+# the design's fanout limit, and a limit of 8 for this step keeps leaves of
+# the gated trees small enough for 60 ps clock-pin slew at the typical corner.
+set_max_fanout 8 [current_design]
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+clock_tree_synthesis \
+    -buf_list                      $clock_buffers \
+    -root_buf                      BUFx16f_ASAP7_75t_L \
+    -sink_clustering_enable \
+    -sink_clustering_size          12 \
+    -sink_clustering_max_diameter  30 \
+    -repair_clock_nets
+
+# The tree's root stands at the centre of its sinks, and the port's own
+# driver would carry the wire from the north edge to it. A buffer beside
+# each clock pin drives that wire instead.
+foreach port {core_clk fabric_clk} {
+    set pin_box [[$block findBTerm $port] getBBox]
+    set core    [$block getCoreArea]
+    set x [expr {min(max([$pin_box xCenter], [$core xMin]), [$core xMax] - 2000) / double($dbu)}]
+    set y [expr {min(max([$pin_box yCenter], [$core yMin]), [$core yMax] - 1000) / double($dbu)}]
+    insert_buffer -net $port -buffer_cell BUFx16f_ASAP7_75t_L -location [list $x $y] \
+        -buffer_name clkbuf_port_$port -net_name ${port}_port_buffered
+}
+repair_clock_nets -max_wire_length 60
+
+# ------------------------------------------------------------------
+# Leaf balance
+# ------------------------------------------------------------------
+
+# Mean arrival of the flop clock pins of every leaf net at the slow corner,
+# as a dict of clock, leaf net and arrival
+proc leaf_arrivals {} {
+    estimate_parasitics -placement
+    set pins [dict create]
+    foreach pin [all_registers -clock_pins] {
+        if {![regexp {^(SDF|DFF)} [get_property [$pin instance] ref_name]]} {
+            continue
+        }
+        set leaf [[sta::sta_to_db_pin $pin] getNet]
+        foreach clock [get_property $pin clocks] {
+            dict lappend pins [list [get_name $clock] $leaf] [get_property $pin arrival_max_rise]
+        }
+    }
+    set found [dict create]
+    dict for {key values} $pins {
+        dict set found {*}$key [mean $values]
+    }
+    return $found
+}
+
+proc mean {values} {
+    return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# The builder balances the gated trees against the free one only coarsely
+# and left the leaves of core_clk spread over about 100 ps at the slow
+# corner. A leaf more than 15 ps ahead of its clock's median gets one more
+# buffer of its driver's size in front of its flops, two if it is more than
+# 45 ps ahead.
+set_propagated_clock [all_clocks]
+set added 0
+dict for {clock leaves} [leaf_arrivals] {
+    set sorted [lsort -real [dict values $leaves]]
+    set target [lindex $sorted [expr {[llength $sorted] / 2}]]
+    dict for {leaf arrival} $leaves {
+        set ahead [expr {$target - $arrival}]
+        if {$ahead < 15} {
+            continue
+        }
+        set driver [[driver_of $leaf] getInst]
+        set master BUFx8_ASAP7_75t_L
+        if {[string match BUF* [[$driver getMaster] getName]]} {
+            set master [[$driver getMaster] getName]
+        }
+        set box [$driver getBBox]
+        set location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+        for {set stage 0} {$stage < ($ahead > 45 ? 2 : 1)} {incr stage} {
+            insert_buffer -net [$leaf getName] -buffer_cell $master -location $location \
+                -buffer_name clkbuf_balance_$added -net_name clknet_balance_$added
+            incr added
+        }
+    }
+}
+set arrivals [leaf_arrivals]
+puts "cts: $added leaf buffers added"
+dict for {clock leaves} $arrivals {
+    set sorted [lsort -real [dict values $leaves]]
+    puts [format "cts: %s leaves from %.0f to %.0f ps at the slow corner, median %.0f ps" \
+              $clock [lindex $sorted 0] [lindex $sorted end] [lindex $sorted [expr {[llength $sorted] / 2}]]]
+}
+
+# ------------------------------------------------------------------
+# Macro clocks on the register tree
+# ------------------------------------------------------------------
+
+# Leaf buffers reached from a clock net through the tree: buffers that
+# drive flops and nothing else
+proc tree_leaves {net} {
+    set leaves {}
+    set queue [list $net]
+    while {[llength $queue]} {
+        set queue [lassign $queue current]
+        foreach iterm [$current getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {![string match BUF* [[$inst getMaster] getName]]} {
+                continue
+            }
+            set next [[$inst findITerm Y] getNet]
+            if {$next eq "NULL"} {
+                continue
+            }
+            set flops 0
+            set others 0
+            foreach load [$next getITerms] {
+                if {![$load isInputSignal]} {
+                    continue
+                }
+                if {[regexp {^(SDF|DFF)} [[[$load getInst] getMaster] getName]]} {
+                    incr flops
+                } else {
+                    incr others
+                }
+            }
+            if {$flops && !$others} {
+                lappend leaves $inst
+            }
+            lappend queue $next
+        }
+    }
+    return $leaves
+}
+
+# Mean arrival of the flop clock pins of each clock, leaves weighted alike
+set flop_mean [dict map {clock leaves} $arrivals {
+    mean [dict values $leaves]
+}]
+
+# Each macro clock pin gets its own buffer beside the pin, driven from the
+# input of a leaf buffer within 40 um, so the macro stands at the level of
+# the flops. Of those leaves, the one whose output is nearest the flops'
+# mean arrival is taken.
+set reach [expr {40 * $dbu}]
+foreach entry $macro_clocks {
+    lassign $entry iterm net clock
+    lassign [pin_point $iterm] x y
+    set macro_name [plain_name [$iterm getInst]]/[[$iterm getMTerm] getName]
+
+    set candidates {}
+    foreach leaf [tree_leaves $net] {
+        lassign [$leaf getLocation] lx ly
+        set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+        set offset [expr {abs([get_property [get_pins [$leaf getName]/Y] arrival_max_rise] - [dict get $flop_mean $clock])}]
+        lappend candidates [list $distance $offset $leaf]
+    }
+    if {![llength $candidates]} {
+        error "cts: no leaf buffer on the tree of $macro_name"
+    }
+    set candidates [lsort -real -index 0 $candidates]
+    set near [lmap candidate $candidates {
+        if {[lindex $candidate 0] > $reach && $candidate ne [lindex $candidates 0]} continue
+        set candidate
+    }]
+    lassign [lindex [lsort -real -index 1 $near] 0] distance offset leaf
+
+    set name [string map {/ _ . _} $macro_name]
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx12f_ASAP7_75t_L] clkbuf_macro_$name]
+    set clock_net [odb::dbNet_create $block clknet_macro_$name]
+    $clock_net setSigType CLOCK
+    [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
+    [$buffer findITerm Y] connect $clock_net
+    $iterm connect $clock_net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts [format "cts: %s from the input of %s, %.1f um away, %.1f ps from the flops' mean" \
+              $macro_name [plain_name $leaf] [expr {$distance / double($dbu)}] $offset]
+}
+
+# ------------------------------------------------------------------
+# Scan order along the clock leaves
+# ------------------------------------------------------------------
+
+# A link between two flops of one leaf net sees no skew and no derate
+# below the common leaf buffer, so it needs no hold buffer. Each chain
+# keeps its flops and is reordered leaf by leaf: the leaves follow the
+# chain's placed course, and within a leaf the nearest flop comes next.
+
+# Whether a buffer or scan-out gate input leads through buffers to a port
+proc reaches_port {iterm port} {
+    set inst [$iterm getInst]
+    for {set depth 0} {$depth < 8} {incr depth} {
+        set is_buffer [string match BUF* [[$inst getMaster] getName]]
+        set is_gate   [string match scan_out_gate_* [$inst getName]]
+        if {!$is_buffer && !$is_gate} {
+            return 0
+        }
+        set net [[$inst findITerm Y] getNet]
+        if {$net eq "NULL"} {
+            return 0
+        }
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getName] eq $port} {
+                return 1
+            }
+        }
+        set next ""
+        foreach load [$net getITerms] {
+            if {[$load isInputSignal]} {
+                set next [$load getInst]
+            }
+        }
+        if {$next eq "" || [llength [$net getITerms]] != 2} {
+            return 0
+        }
+        set inst $next
+    }
+    return 0
+}
+
+# SI pins reached from a net, through buffers
+proc scan_loads {net} {
+    set found {}
+    set queue [list $net]
+    while {[llength $queue]} {
+        set queue [lassign $queue current]
+        foreach iterm [$current getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match SDF* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+                lappend found $iterm
+            } elseif {[string match BUF* $master] && [[$inst findITerm Y] getNet] ne "NULL"} {
+                lappend queue [[$inst findITerm Y] getNet]
+            }
+        }
+    }
+    return $found
+}
+
+set links [open $::env(REPORTS_DIR)/scan_chains.txt w]
+puts $links "# chain position flop clock_leaf x_um y_um"
+puts $links "# Every link from a QN pin to the next SI pin inverts the shifted bit,"
+puts $links "# as does the last link to scan_out. The link from scan_in does not."
+
+set cross_before 0
+set cross_after  0
+for {set chain 0} {$chain < 9} {incr chain} {
+    set entry [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set flops {}
+    set net $entry
+    while {[llength [set loads [scan_loads $net]]] == 1} {
+        set flop [[lindex $loads 0] getInst]
+        lappend flops $flop
+        set net [[$flop findITerm QN] getNet]
+    }
+    if {[llength $loads] > 1} {
+        error "cts: chain $chain forks after [llength $flops] flops"
+    }
+
+    # Input of the buffers to scan_out, on the old last flop's QN net
+    set exit ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [reaches_port $iterm "scan_out\[$chain\]"]} {
+            set exit $iterm
+        }
+    }
+    if {$exit eq ""} {
+        error "cts: chain $chain does not end on the scan_out\[$chain\] buffer"
+    }
+
+    # Leaves in the order of their mean position along the chain
+    set members [dict create]
+    set position 0
+    foreach flop $flops {
+        dict lappend members [[$flop findITerm CLK] getNet] [list $position $flop]
+        incr position
+    }
+    set leaves {}
+    dict for {leaf items} $members {
+        set mean [expr {[tcl::mathop::+ {*}[lmap item $items {lindex $item 0}]] / double([llength $items])}]
+        lappend leaves [list $mean $leaf]
+    }
+
+    set order {}
+    lassign [[lindex $flops 0] getLocation] x y
+    foreach entry_leaf [lsort -real -index 0 $leaves] {
+        set left [lmap item [dict get $members [lindex $entry_leaf 1]] {lindex $item 1}]
+        while {[llength $left]} {
+            set best 0
+            set best_distance -1
+            for {set i 0} {$i < [llength $left]} {incr i} {
+                lassign [[lindex $left $i] getLocation] fx fy
+                set distance [expr {abs($fx - $x) + abs($fy - $y)}]
+                if {$best_distance < 0 || $distance < $best_distance} {
+                    set best $i
+                    set best_distance $distance
+                }
+            }
+            set flop [lindex $left $best]
+            set left [lreplace $left $best $best]
+            lappend order $flop
+            lassign [$flop getLocation] x y
+        }
+    }
+
+    # Rewiring: SI pins first, then the scan_out buffer; buffers left
+    # without a load go.
+    set first_net [[[lindex $flops 0] findITerm SI] getNet]
+    set orphans {}
+    foreach flop $flops {
+        set pin [$flop findITerm SI]
+        lappend orphans [$pin getNet]
+        $pin disconnect
+    }
+    set net $first_net
+    set previous ""
+    foreach flop $order {
+        [$flop findITerm SI] connect $net
+        if {$previous ne "" && [[$previous findITerm CLK] getNet] ne [[$flop findITerm CLK] getNet]} {
+            incr cross_after
+        }
+        set previous $flop
+        set net [[$flop findITerm QN] getNet]
+    }
+    $exit disconnect
+    $exit connect $net
+    for {set i 1} {$i < [llength $flops]} {incr i} {
+        if {[[[lindex $flops [expr {$i - 1}]] findITerm CLK] getNet] ne [[[lindex $flops $i] findITerm CLK] getNet]} {
+            incr cross_before
+        }
+    }
+    while {[llength $orphans]} {
+        set orphans [lassign $orphans orphan]
+        if {[$orphan isSpecial] || [llength [$orphan getBTerms]]} {
+            continue
+        }
+        set loads 0
+        set driver ""
+        foreach iterm [$orphan getITerms] {
+            if {[$iterm isInputSignal]} {
+                incr loads
+            } elseif {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$loads == 0 && $driver ne "" && [string match BUF* [[$driver getMaster] getName]]} {
+            lappend orphans [[$driver findITerm A] getNet]
+            odb::dbInst_destroy $driver
+            odb::dbNet_destroy $orphan
+        }
+    }
+
+    set position 0
+    foreach flop $order {
+        lassign [$flop getLocation] fx fy
+        puts $links [format "%d %4d %s %s %.2f %.2f" $chain $position [plain_name $flop] \
+                         [plain_name [[$flop findITerm CLK] getNet]] [expr {$fx / double($dbu)}] [expr {$fy / double($dbu)}]]
+        incr position
+    }
+}
+close $links
+puts "cts: scan links between clock leaves, $cross_before before reordering, $cross_after after"
+
+detailed_placement
+check_placement -verbose
+global_connect
+
+write_db $::env(RESULTS_DIR)/4_1_cts.odb
+exit
+}
+
+# ------------------------------------------------------------------
+# Propagated clocks
+# ------------------------------------------------------------------
+
+estimate_parasitics -placement
+timing_summary "cts: after the tree"
+
+set report $::env(REPORTS_DIR)/4_cts.rpt
+report_clock_skew -setup > $report
+report_clock_skew -hold  >> $report
+report_worst_slack -max  >> $report
+report_worst_slack -min  >> $report
+report_tns -max          >> $report
+report_tns -min          >> $report
+
+# ------------------------------------------------------------------
+# Repair at both corners
+# ------------------------------------------------------------------
+
+set cells_start [llength [$block getInsts]]
+repair_design
+repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 2000
+set cells_setup [llength [$block getInsts]]
+repair_timing -hold -hold_margin 10 -setup_margin 0 -max_buffer_percent 30
+set cells_hold [llength [$block getInsts]]
+puts "cts: design and setup repair added [expr {$cells_setup - $cells_start}] cells"
+puts "cts: hold repair added [expr {$cells_hold - $cells_setup}] buffers"
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+foreach net {VDD VSS} {
+    check_power_grid -net $net
+}
+
+write_db $::env(RESULTS_DIR)/4_cts.odb
+
+# ------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------
+
+estimate_parasitics -placement
+timing_summary "cts: after repair"
+report_clock_skew -setup >> $report
+report_clock_skew -hold  >> $report
+report_worst_slack -max  >> $report
+report_worst_slack -min  >> $report
+report_tns -max          >> $report
+report_tns -min          >> $report
+report_checks -path_delay max -group_path_count 5 -format end >> $report
+report_checks -path_delay min -group_path_count 5 -format end >> $report
+report_checks -path_delay max -fields {slew capacitance fanout} >> $report
+report_checks -path_delay min -fields {slew capacitance fanout} >> $report

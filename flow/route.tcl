@@ -1,0 +1,152 @@
+# ------------------------------------------------------------------
+# route.tcl    Global and detailed routing
+# ------------------------------------------------------------------
+
+# ROUTE_STEP is "global" (checkpoint 5_grt), "picture" (its congestion
+# map) or "detail" (5_route).
+source flow/openroad_setup.tcl
+set step $::env(ROUTE_STEP)
+if {$step eq "global"} {
+    load_design $::env(RESULTS_DIR)/4_cts.odb
+} else {
+    load_design $::env(RESULTS_DIR)/5_grt.odb
+}
+
+# ------------------------------------------------------------------
+# Congestion picture
+# ------------------------------------------------------------------
+
+# Run under openroad -gui with QT_QPA_PLATFORM=offscreen. The map is built
+# from the routing guides in the database. An error would leave the viewer
+# open, so it is caught and the session always exits.
+if {$step eq "picture"} {
+    if {[catch {
+        set block [ord::get_db_block]
+        set dbu   [$block getDbUnitsPerMicron]
+        set die   [$block getDieArea]
+        set area  [list 0 0 [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]]
+        gui::set_display_controls "Layers/*" visible false
+        gui::set_display_controls "Instances/*" visible false
+        gui::set_display_controls "Heat Maps/Routing Congestion" visible true
+        save_image -area $area -width 900 $::env(REPORTS_DIR)/5_grt_congestion.png
+    } message]} {
+        puts "route: $message"
+        exit 1
+    }
+    exit
+}
+set block [ord::get_db_block]
+set reports $::env(REPORTS_DIR)
+
+# Setup and hold slack over both corners, in ps
+proc timing_summary {label} {
+    set values {}
+    foreach side {max min} {
+        lappend values [sta::time_sta_ui [sta::worst_slack_cmd $side]]
+        lappend values [sta::time_sta_ui [sta::total_negative_slack_cmd $side]]
+    }
+    puts [format "%s: setup WNS %.1f ps, TNS %.1f ps; hold WNS %.1f ps, TNS %.1f ps" $label {*}$values]
+}
+
+set ::clock_tree_built 1
+utl::teeStringBegin
+read_sdc $::env(SDC_FILE)
+if {[regexp {\[WARNING STA-} [utl::teeStringEnd]]} {
+    error "route: the SDC raised warnings"
+}
+
+# ------------------------------------------------------------------
+# Layers
+# ------------------------------------------------------------------
+
+# Signals on M2 to M7, clocks on M4 to M7. M8 and M9 carry only the
+# supply straps. M2 keeps half its tracks for pin access, since every
+# cell pin is reached from it.
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2    0.50
+set_global_routing_layer_adjustment M3-M7 0.25
+
+if {$step eq "global"} {
+
+# ------------------------------------------------------------------
+# Global routing
+# ------------------------------------------------------------------
+
+# The tenth of the nets with the least slack is routed first, on the
+# upper layers where it can be.
+global_route -congestion_iterations 50 -critical_nets_percentage 10 -verbose \
+    -congestion_report_file $reports/5_grt_congestion.rpt
+
+estimate_parasitics -global_routing
+timing_summary "route: global route, before repair"
+set report $reports/5_grt.rpt
+report_worst_slack -max >  $report
+report_worst_slack -min >> $report
+report_tns -max         >> $report
+report_tns -min         >> $report
+
+# ------------------------------------------------------------------
+# Repair on global routes
+# ------------------------------------------------------------------
+
+# The repaired design is routed again in full. An incremental route after
+# the hold buffers went in ended with congestion (GRT-0116).
+set cells_before [llength [$block getInsts]]
+repair_design
+repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 1000
+repair_timing -hold -hold_margin 10 -setup_margin 0 -max_buffer_percent 30
+puts "route: repair at global route added [expr {[llength [$block getInsts]] - $cells_before}] cells"
+detailed_placement
+global_route -congestion_iterations 50 -critical_nets_percentage 10 -verbose \
+    -congestion_report_file $reports/5_grt_congestion_repaired.rpt
+
+# Hold once more on the new routes, with few enough buffers for an
+# incremental route
+estimate_parasitics -global_routing
+global_route -start_incremental
+set cells_before [llength [$block getInsts]]
+repair_timing -hold -hold_margin 5 -setup_margin 0
+puts "route: hold repair on the new routes added [expr {[llength [$block getInsts]] - $cells_before}] buffers"
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_grt_congestion_final.rpt
+
+check_placement -verbose
+global_connect
+foreach net {VDD VSS} {
+    check_power_grid -net $net
+}
+
+# ASAP7's technology LEF has no antenna rules, so this finds nothing on
+# the kit's own terms. It runs so that a kit with rules would be caught.
+check_antennas -report_file $reports/5_grt_antennas.rpt
+
+estimate_parasitics -global_routing
+timing_summary "route: global route, after repair"
+report_worst_slack -max >> $report
+report_worst_slack -min >> $report
+report_tns -max         >> $report
+report_tns -min         >> $report
+report_checks -path_delay max -group_path_count 5 -format end >> $report
+report_checks -path_delay min -group_path_count 5 -format end >> $report
+report_checks -path_delay max -fields {slew capacitance fanout} >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+
+write_db $::env(RESULTS_DIR)/5_grt.odb
+
+} else {
+
+# ------------------------------------------------------------------
+# Detailed routing
+# ------------------------------------------------------------------
+
+detailed_route \
+    -output_drc $reports/5_route_drc.rpt \
+    -verbose    1
+
+check_antennas -report_file $reports/5_route_antennas.rpt
+
+# The database is written before any extraction, which drops the router's
+# patches.
+write_db $::env(RESULTS_DIR)/5_route.odb
+
+}

@@ -1,0 +1,5 @@
+run,commit,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell_area_um2,cells,note
+synth-1,uncommitted,synthesis,14.8,0,,,,5598.6,43954,first count on the RTL of 05:33; SS with ideal clocks and no wires after fanout buffering
+place-1,uncommitted,placement,-666.3,-308091,,,,,47224,scan_en and test_mode free in the flow SDC; false port paths at the func period
+synth-2,486a3b7,synthesis,,,,,,5671.8,44884,clean checkout in CI form; 7279 flops; 35 clock gates
+place-2,486a3b7,placement,27.1,0,,,,,47892,clean checkout; test inputs held per mode; record loop +44.5 ps; utilization 53.3%

@@ -1,0 +1,59 @@
+# Samtsel-CCR
+
+Samtsel-CCR is the congestion-control rate coalescer of one 800G port of an AI-training NIC,
+built in ASAP7 for an 850 MHz core clock. It maps queue pairs to 512 destination records,
+runs one DCQCN recursion per record, and splits each record's rate among up to eight member
+queue pairs by weight, four member rates per cycle. The port's 1,088-bit transmit bus
+crosses the same outline west to east through two scanned register stages. The block holds
+ten SRAM macros and about 48,000 placed cells.
+
+<img src="doc/img/placement.png" width="300" alt="Placed samtsel_ccr: three macro columns and two logic channels">
+
+## Status
+
+The RTL, testbench, constraints and flow are complete through placement, which meets the
+trial target. The block is **not signed off**: no whole `signoff run` has passed, and every
+open item is listed in `signoff/pending`. Figures below come from the runs named, on the
+commit given in `runs/runs.csv`.
+
+| Target | Required | Measured | Run |
+|---|---|---|---|
+| Throughput | 425 M updates/s | 425.2 M updates/s | bench `workload`, CI on 486a3b7 |
+| Event latency | at most 16 cycles | 14 cycles (worst parity) | bench `latency`, CI on 486a3b7 |
+| Coverage, lines / branches | 90% / 90% | 99.7% / 99.0% | `make function`, CI on 486a3b7 |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | 27 of 30 / 19 of 20 | `make function`, CI on 486a3b7 |
+| Placed setup slack, SS, OCV 5% | within 59 ps of the period | +27.1 ps, TNS 0 | place-2 |
+| Record loop, placed, SS | not negative | +44.5 ps | place-2 |
+| Utilization at floorplan | 52%, 4:3 taller than wide | 52.4%, 151.47 x 201.96 um die | place-2 |
+| SLVT share | at most 25% | 0.0% | place-2 |
+| Cell list | no cell off the approved list | audit on the final layout pending | |
+| Routed timing, IR drop, DRC, LVS | sign-off | not yet run to the end | |
+
+Placed figures rest on placement parasitics and on typical-only SRAM views with a 10%
+derate, so they are estimates.
+
+## Build
+
+The project needs the installed tools: `signoff` (the project's sign-off, `signoff help`),
+Yosys, OpenROAD with OpenROAD-flow-scripts' asap7 platform in `$FLOW_HOME`, Verilator,
+Icarus Verilog and KLayout. `build/` holds every result and is never committed.
+
+| Command | What it does |
+|---|---|
+| `make ci` | The test command of CI: testbench, coverage and mutants in signoff, four-state check, flow through global placement with the floorplan check, early sign-off, and the own checks on planted faults |
+| `make place` | Restricted libraries, synthesis, floorplan, power grid, scan swap and placement |
+| `make finish` | Scan stitching, clock tree, routing, fill and GDS |
+| `make views` | Hand-off views: GDS, LEF, Liberty, netlist, SPEF, SDC |
+| `make signoff` | Everything from a clean checkout to GDS, the whole `signoff run` and the project's own checks |
+
+Stages are redone when the content of their inputs changes. `NUM_THREADS` sets the threads
+of synthesis and timing; layout stages use 8.
+
+## Documents
+
+- `doc/plan.rst`: the specification (function as implemented, pipeline, units, clocking,
+  floorplan, budgets).
+- `doc/interface.rst`: ports, registers, table words, ordering and reset.
+- `doc/floorplan.rst`, `doc/integration.rst`, `doc/verification.rst`,
+  `doc/design_review.rst`.
+- `runs/`: the runs table and a record of each run that decided something.
