@@ -53,10 +53,18 @@ cts_INPUTS   := $(BACKEND_SETUP) flow/cts.tcl $(BACKEND_SDC) $(DESIGN_DIR)/4_1_c
 cts_SETTINGS := $(BACKEND_THREADS)
 $(eval $(call stage,cts))
 
+$(DESIGN_DIR)/4_2_cts.odb: $(STAMP_DIR)/cts.stamp
+	$(call backend_run,flow/cts.tcl,4_2_cts,CTS_STEP=repair)
+	@grep '^cts:' $(LOG_DIR)/4_2_cts.log
+
+cts_shift_INPUTS   := $(BACKEND_SETUP) flow/cts.tcl $(BACKEND_SDC) $(DESIGN_DIR)/4_2_cts.odb
+cts_shift_SETTINGS := $(BACKEND_THREADS)
+$(eval $(call stage,cts_shift))
+
 cts: $(DESIGN_DIR)/4_cts.odb
 
-$(DESIGN_DIR)/4_cts.odb: $(STAMP_DIR)/cts.stamp
-	$(call backend_run,flow/cts.tcl,4_cts,CTS_STEP=repair)
+$(DESIGN_DIR)/4_cts.odb: $(STAMP_DIR)/cts_shift.stamp
+	$(call backend_run,flow/cts.tcl,4_cts,CTS_STEP=shift)
 	@grep '^cts:' $(LOG_DIR)/4_cts.log
 
 # ------------------------------------------------------------------

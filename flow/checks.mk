@@ -9,7 +9,7 @@ FINAL_NETLIST  ?= $(DESIGN_DIR)/6_final.v
 EARLY_ODB      ?= $(DESIGN_DIR)/3_1_place_gp.odb
 
 .PHONY: bench function early fourstate fourstate-netlist test-fourstate scanshift test-scanshift \
-        own-faults ci signoff signoff-run own-signoff
+        own-faults ci signoff signoff-run own-signoff power-sources
 
 # ------------------------------------------------------------------
 # Function
@@ -66,9 +66,20 @@ ci: function fourstate ci-place early own-faults
 # Sign-off
 # ------------------------------------------------------------------
 
+# The bump feed points of the drop analysis follow the power grid. The
+# committed file must equal the one that the grid of this build gives.
+POWER_SOURCES := signoff/$(DESIGN).sources.toml
+
+power-sources: $(DESIGN_DIR)/2_pdn.odb
+	@mkdir -p $(REPORT_DIR)
+	SOURCES_ODB=$< SOURCES_TOML=$(REPORT_DIR)/power_sources.toml \
+	    $(OPENROAD) -no_init -no_splash -exit scripts/power_sources.tcl
+	@cmp -s $(REPORT_DIR)/power_sources.toml $(POWER_SOURCES) || \
+	    { echo "power-sources: $(POWER_SOURCES) differs from the grid of this build"; exit 1; }
+
 signoff-run:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/$(DESIGN)
 
 own-signoff: fourstate fourstate-netlist scanshift audit check-floorplan clock-report
 
-signoff: final views signoff-run own-signoff
+signoff: final views power-sources signoff-run own-signoff

@@ -2,16 +2,19 @@
 # cts.tcl    Clock trees, macro clocks and timing repair
 # ------------------------------------------------------------------
 
-# CTS_STEP is "tree" (checkpoint 4_1_cts) or "repair" (4_cts). Each step
-# reads the SDC once: OpenSTA crashes when set_load reaches the supply ports
-# of a design whose timing graph is already built, as a second read would.
+# CTS_STEP is "tree" (checkpoint 4_1_cts), "repair" (4_2_cts, functional
+# mode) or "shift" (4_cts, hold in shift mode). Each step reads the SDC
+# once: OpenSTA crashes when set_load reaches the supply ports of a design
+# whose timing graph is already built, as a second read would.
 source flow/openroad_setup.tcl
 set step $::env(CTS_STEP)
-if {$step eq "tree"} {
-    load_design $::env(RESULTS_DIR)/3_scan.odb
-} else {
-    load_design $::env(RESULTS_DIR)/4_1_cts.odb
+set input [dict get {tree 3_scan repair 4_1_cts shift 4_2_cts} $step]
+load_design $::env(RESULTS_DIR)/$input.odb
+if {$step ne "tree"} {
     set ::clock_tree_built 1
+}
+if {$step eq "shift"} {
+    set ::SIGNOFF_MODE shift
 }
 
 set block [ord::get_db_block]
@@ -22,6 +25,33 @@ utl::teeStringBegin
 read_sdc $::env(SDC_FILE)
 if {[regexp {\[WARNING STA-} [utl::teeStringEnd]]} {
     error "cts: the SDC raised warnings"
+}
+
+# The locked edge cells are dont_touch, which also bars any change to their
+# connections. They are released while the tree, the scan links, repeaters
+# or hold buffers reach their pins, and each gets its own master back when
+# it is locked again, since a resized edge cell would grow into its locked
+# neighbour.
+set held_cells {}
+foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch]} {
+        lappend held_cells [list $inst [$inst getMaster]]
+    }
+}
+
+proc lock_edge_cells {value} {
+    set restored 0
+    foreach entry $::held_cells {
+        lassign $entry inst master
+        if {$value && [$inst getMaster] ne $master} {
+            $inst swapMaster $master
+            incr restored
+        }
+        $inst setDoNotTouch $value
+    }
+    if {$restored} {
+        puts "edge cells: $restored resized cells given their own master back"
+    }
 }
 
 proc plain_name {object} {
@@ -95,6 +125,7 @@ puts "cts: [llength $macro_clocks] macro clock pins taken off their nets"
 # the design's fanout limit, and a limit of 8 for this step keeps leaves of
 # the gated trees small enough for 60 ps clock-pin slew at the typical corner.
 set_max_fanout 8 [current_design]
+lock_edge_cells 0
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 clock_tree_synthesis \
     -buf_list                      $clock_buffers \
@@ -355,7 +386,8 @@ for {set chain 0} {$chain < 9} {incr chain} {
         error "cts: chain $chain forks after [llength $flops] flops"
     }
 
-    # Input of the buffers to scan_out, on the old last flop's QN net
+    # Input of the path to scan_out, on the old last flop's QN net. The gate
+    # on that path follows the chain's new end.
     set exit ""
     foreach iterm [$net getITerms] {
         if {[$iterm isInputSignal] && [reaches_port $iterm "scan_out\[$chain\]"]} {
@@ -366,38 +398,42 @@ for {set chain 0} {$chain < 9} {incr chain} {
         error "cts: chain $chain does not end on the scan_out\[$chain\] buffer"
     }
 
-    # Leaves in the order of their mean position along the chain
-    set members [dict create]
-    set position 0
-    foreach flop $flops {
-        dict lappend members [[$flop findITerm CLK] getNet] [list $position $flop]
-        incr position
-    }
-    set leaves {}
-    dict for {leaf items} $members {
-        set mean [expr {[tcl::mathop::+ {*}[lmap item $items {lindex $item 0}]] / double([llength $items])}]
-        lappend leaves [list $mean $leaf]
-    }
-
+    # The chain runs north through one half of its strip and south through
+    # the other, so each half is regrouped on its own. In a half, the leaves
+    # follow the mean position of their flops along the old course.
+    set half [expr {[llength $flops] / 2}]
     set order {}
     lassign [[lindex $flops 0] getLocation] x y
-    foreach entry_leaf [lsort -real -index 0 $leaves] {
-        set left [lmap item [dict get $members [lindex $entry_leaf 1]] {lindex $item 1}]
-        while {[llength $left]} {
-            set best 0
-            set best_distance -1
-            for {set i 0} {$i < [llength $left]} {incr i} {
-                lassign [[lindex $left $i] getLocation] fx fy
-                set distance [expr {abs($fx - $x) + abs($fy - $y)}]
-                if {$best_distance < 0 || $distance < $best_distance} {
-                    set best $i
-                    set best_distance $distance
+    foreach segment [list [lrange $flops 0 [expr {$half - 1}]] [lrange $flops $half end]] {
+        set members [dict create]
+        set position 0
+        foreach flop $segment {
+            dict lappend members [[$flop findITerm CLK] getNet] [list $position $flop]
+            incr position
+        }
+        set leaves {}
+        dict for {leaf items} $members {
+            set mean [expr {[tcl::mathop::+ {*}[lmap item $items {lindex $item 0}]] / double([llength $items])}]
+            lappend leaves [list $mean $leaf]
+        }
+        foreach entry_leaf [lsort -real -index 0 $leaves] {
+            set left [lmap item [dict get $members [lindex $entry_leaf 1]] {lindex $item 1}]
+            while {[llength $left]} {
+                set best 0
+                set best_distance -1
+                for {set i 0} {$i < [llength $left]} {incr i} {
+                    lassign [[lindex $left $i] getLocation] fx fy
+                    set distance [expr {abs($fx - $x) + abs($fy - $y)}]
+                    if {$best_distance < 0 || $distance < $best_distance} {
+                        set best $i
+                        set best_distance $distance
+                    }
                 }
+                set flop [lindex $left $best]
+                set left [lreplace $left $best $best]
+                lappend order $flop
+                lassign [$flop getLocation] x y
             }
-            set flop [lindex $left $best]
-            set left [lreplace $left $best $best]
-            lappend order $flop
-            lassign [$flop getLocation] x y
         }
     }
 
@@ -422,6 +458,10 @@ for {set chain 0} {$chain < 9} {incr chain} {
     }
     $exit disconnect
     $exit connect $net
+    set exit_inst [$exit getInst]
+    if {[$exit_inst getPlacementStatus] ne "LOCKED"} {
+        $exit_inst setLocation {*}[[lindex $order end] getLocation]
+    }
     for {set i 1} {$i < [llength $flops]} {incr i} {
         if {[[[lindex $flops [expr {$i - 1}]] findITerm CLK] getNet] ne [[[lindex $flops $i] findITerm CLK] getNet]} {
             incr cross_before
@@ -459,12 +499,41 @@ for {set chain 0} {$chain < 9} {incr chain} {
 close $links
 puts "cts: scan links between clock leaves, $cross_before before reordering, $cross_after after"
 
+lock_edge_cells 1
 detailed_placement
 check_placement -verbose
 global_connect
 
 write_db $::env(RESULTS_DIR)/4_1_cts.odb
 exit
+}
+
+# ------------------------------------------------------------------
+# Hold in shift mode
+# ------------------------------------------------------------------
+
+# Shift mode holds scan_en and test_mode at 1, and its port budgets count
+# from the mean arrival of the ungated flops alone, since OpenSTA passes no
+# edge through a clock gate whose test enable is held. Its own hold misses,
+# at the bus inputs above all, are repaired here. Setup has 10 ns.
+if {$step eq "shift"} {
+    estimate_parasitics -placement
+    timing_summary "cts: shift mode, before hold repair"
+    set cells_start [llength [$block getInsts]]
+    lock_edge_cells 0
+    repair_timing -hold -hold_margin 10 -setup_margin 0 -max_buffer_percent 30
+    lock_edge_cells 1
+    puts "cts: shift hold repair added [expr {[llength [$block getInsts]] - $cells_start}] buffers"
+    detailed_placement
+    check_placement -verbose
+    global_connect
+    foreach net {VDD VSS} {
+        check_power_grid -net $net
+    }
+    write_db $::env(RESULTS_DIR)/4_cts.odb
+    estimate_parasitics -placement
+    timing_summary "cts: shift mode, after hold repair"
+    exit
 }
 
 # ------------------------------------------------------------------
@@ -487,10 +556,14 @@ report_tns -min          >> $report
 # ------------------------------------------------------------------
 
 set cells_start [llength [$block getInsts]]
+lock_edge_cells 0
 repair_design
+lock_edge_cells 1
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 2000
 set cells_setup [llength [$block getInsts]]
+lock_edge_cells 0
 repair_timing -hold -hold_margin 10 -setup_margin 0 -max_buffer_percent 30
+lock_edge_cells 1
 set cells_hold [llength [$block getInsts]]
 puts "cts: design and setup repair added [expr {$cells_setup - $cells_start}] cells"
 puts "cts: hold repair added [expr {$cells_hold - $cells_setup}] buffers"
@@ -503,7 +576,7 @@ foreach net {VDD VSS} {
     check_power_grid -net $net
 }
 
-write_db $::env(RESULTS_DIR)/4_cts.odb
+write_db $::env(RESULTS_DIR)/4_2_cts.odb
 
 # ------------------------------------------------------------------
 # Reports

@@ -57,7 +57,7 @@ proc load_design {path} {
     # their size, because a resized one grows into its locked neighbour and
     # no legalizer may move either.
     foreach inst [[ord::get_db_block] getInsts] {
-        if {[$inst getPlacementStatus] eq "LOCKED"} {
+        if {[$inst getPlacementStatus] eq "LOCKED" && [[$inst getMaster] getType] eq "CORE"} {
             $inst setDoNotTouch 1
         }
     }

@@ -55,6 +55,33 @@ if {[regexp {\[WARNING STA-} [utl::teeStringEnd]]} {
     error "route: the SDC raised warnings"
 }
 
+# The locked edge cells are dont_touch, which also bars any change to their
+# connections. They are released while the tree, the scan links, repeaters
+# or hold buffers reach their pins, and each gets its own master back when
+# it is locked again, since a resized edge cell would grow into its locked
+# neighbour.
+set held_cells {}
+foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch]} {
+        lappend held_cells [list $inst [$inst getMaster]]
+    }
+}
+
+proc lock_edge_cells {value} {
+    set restored 0
+    foreach entry $::held_cells {
+        lassign $entry inst master
+        if {$value && [$inst getMaster] ne $master} {
+            $inst swapMaster $master
+            incr restored
+        }
+        $inst setDoNotTouch $value
+    }
+    if {$restored} {
+        puts "edge cells: $restored resized cells given their own master back"
+    }
+}
+
 # ------------------------------------------------------------------
 # Layers
 # ------------------------------------------------------------------
@@ -92,9 +119,13 @@ report_tns -min         >> $report
 # The repaired design is routed again in full. An incremental route after
 # the hold buffers went in ended with congestion (GRT-0116).
 set cells_before [llength [$block getInsts]]
+lock_edge_cells 0
 repair_design
+lock_edge_cells 1
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 1000
+lock_edge_cells 0
 repair_timing -hold -hold_margin 10 -setup_margin 0 -max_buffer_percent 30
+lock_edge_cells 1
 puts "route: repair at global route added [expr {[llength [$block getInsts]] - $cells_before}] cells"
 detailed_placement
 global_route -congestion_iterations 50 -critical_nets_percentage 10 -verbose \
@@ -105,7 +136,9 @@ global_route -congestion_iterations 50 -critical_nets_percentage 10 -verbose \
 estimate_parasitics -global_routing
 global_route -start_incremental
 set cells_before [llength [$block getInsts]]
-repair_timing -hold -hold_margin 5 -setup_margin 0
+lock_edge_cells 0
+repair_timing -hold -hold_margin 10 -setup_margin 0
+lock_edge_cells 1
 puts "route: hold repair on the new routes added [expr {[llength [$block getInsts]] - $cells_before}] buffers"
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_grt_congestion_final.rpt

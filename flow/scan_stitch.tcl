@@ -16,6 +16,33 @@ if {[regexp {\[WARNING STA-} [utl::teeStringEnd]]} {
     error "scan_stitch: the SDC raised warnings"
 }
 
+# The locked edge cells are dont_touch, which also bars any change to their
+# connections. They are released while the tree, the scan links, repeaters
+# or hold buffers reach their pins, and each gets its own master back when
+# it is locked again, since a resized edge cell would grow into its locked
+# neighbour.
+set held_cells {}
+foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch]} {
+        lappend held_cells [list $inst [$inst getMaster]]
+    }
+}
+
+proc lock_edge_cells {value} {
+    set restored 0
+    foreach entry $::held_cells {
+        lassign $entry inst master
+        if {$value && [$inst getMaster] ne $master} {
+            $inst swapMaster $master
+            incr restored
+        }
+        $inst setDoNotTouch $value
+    }
+    if {$restored} {
+        puts "edge cells: $restored resized cells given their own master back"
+    }
+}
+
 proc plain_name {object} {
     return [string map {\\ ""} [$object getName]]
 }
@@ -242,6 +269,7 @@ proc output_buffer_input {chain} {
     error "scan_stitch: scan_out\[$chain\] is not a tied buffer"
 }
 
+lock_edge_cells 0
 set links [open $::env(REPORTS_DIR)/scan_chains_placed.txt w]
 puts $links "# chain position flop clock x_um y_um"
 puts $links "# Every link from a QN pin to the next SI pin inverts the shifted bit,"
@@ -288,6 +316,7 @@ dict for {clock chains} $chains_of_clock {
     }
 }
 close $links
+lock_edge_cells 1
 
 # Ties without loads
 set removed 0
@@ -341,7 +370,9 @@ puts [format "scan_stitch: %.0f um of scan links between cell centres" $wire_um]
 # ------------------------------------------------------------------
 
 estimate_parasitics -placement
+lock_edge_cells 0
 repair_design
+lock_edge_cells 1
 detailed_placement
 check_placement -verbose
 global_connect

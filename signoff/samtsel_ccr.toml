@@ -83,16 +83,6 @@ names  = ["ahb_htrans[0]",
           "mbr_data[16]"]
 reason = "fields that the interface specification marks as ignored, and the low transfer-type bit, since SEQ and NONSEQ start the same transfer"
 
-[[allow]]
-what   = "unread_input"
-names  = ["scan_in"]
-reason = "scan inputs reach the chains only once the layout has stitched them"
-
-[[allow]]
-what   = "constant_output"
-names  = ["scan_out"]
-reason = "scan outputs are tied low until the layout stitches the chains"
-
 # ------------------------------------------------------------------
 # Clock-domain crossings
 # ------------------------------------------------------------------
