@@ -11,26 +11,32 @@ ten SRAM macros and about 48,000 placed cells.
 
 ## Status
 
-The RTL, testbench, constraints and flow are complete through placement, which meets the
-trial target. The block is **not signed off**: no whole `signoff run` has passed, and every
-open item is listed in `signoff/pending`. Figures below come from the runs named, on the
-commit given in `runs/runs.csv`.
+The RTL, testbench, constraints and flow are complete, and placement meets the trial
+target. The back end reaches global routing with no overflow, where the record loop misses
+setup by 159 ps (run route-1, with its cause and the next fixes). The block is **not signed
+off**: no whole `signoff run` has been made on a routed database from a clean build, the RTL
+is not yet frozen, and every open item is listed in `signoff/pending`. Figures come from the
+runs named, whose commits are in `runs/runs.csv`.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Throughput | 425 M updates/s | 425.2 M updates/s | bench `workload`, CI on 486a3b7 |
-| Event latency | at most 16 cycles | 14 cycles (worst parity) | bench `latency`, CI on 486a3b7 |
-| Coverage, lines / branches | 90% / 90% | 99.7% / 99.0% | `make function`, CI on 486a3b7 |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | 27 of 30 / 19 of 20 | `make function`, CI on 486a3b7 |
+| Throughput | 425 M updates/s | 425.2 M updates/s | bench `workload`, CI on 3fe8336 |
+| Event latency | at most 16 cycles | 14 cycles (worst parity) | bench `latency`, CI on 3fe8336 |
+| Coverage, lines / branches | 90% / 90% | 99.7% / 99.0% | `make function`, CI on 3fe8336 |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | 27 of 30 / 19 of 20 | `make function`, CI on 3fe8336 |
 | Placed setup slack, SS, OCV 5% | within 59 ps of the period | +27.1 ps, TNS 0 | place-2 |
 | Record loop, placed, SS | not negative | +44.5 ps | place-2 |
-| Utilization at floorplan | 52%, 4:3 taller than wide | 52.4%, 151.47 x 201.96 um die | place-2 |
-| SLVT share | at most 25% | 0.0% | place-2 |
-| Cell list | no cell off the approved list | audit on the final layout pending | |
-| Routed timing, IR drop, DRC, LVS | sign-off | not yet run to the end | |
+| Setup slack at global routing, SS | 0 at sign-off | -159.0 ps, TNS -26,376 ps | route-1 |
+| Hold slack at global routing | 0 at sign-off | +9.4 ps | route-1 |
+| Routing overflow | 0 | 0 | route-1 |
+| Port registers in the skew window | all | 2,981 of 2,981 (estimated wires) | route-1, own clock report |
+| Utilization at floorplan | 52%, 4:3 taller than wide | 52.4%, 151.47 x 201.96 um die | ci-2 |
+| Cell list and SLVT share | no cell off the list, SLVT at most 25% | 0 off the list, SLVT 0.0% (placed) | ci-2, `runs/audit-ci-2.txt` |
+| Static IR drop | 3% per rail | not yet measured by sign-off | |
+| DRC, LVS | sign-off | not yet run on a clean build | |
 
-Placed figures rest on placement parasitics and on typical-only SRAM views with a 10%
-derate, so they are estimates.
+Placed and routed figures rest on estimated parasitics and on typical-only SRAM views with a
+10% derate, so they are estimates.
 
 ## Build
 
@@ -40,7 +46,7 @@ Icarus Verilog and KLayout. `build/` holds every result and is never committed.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command of CI: testbench, coverage and mutants in signoff, four-state check, flow through global placement with the floorplan check, early sign-off, and the own checks on planted faults |
+| `make ci` | The test command of CI (about 17 minutes on 8 threads): testbench, coverage and mutants in signoff, four-state check, flow through global placement with the floorplan check, early sign-off, and the own checks on planted faults |
 | `make place` | Restricted libraries, synthesis, floorplan, power grid, scan swap and placement |
 | `make finish` | Scan stitching, clock tree, routing, fill and GDS |
 | `make views` | Hand-off views: GDS, LEF, Liberty, netlist, SPEF, SDC |
