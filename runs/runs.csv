@@ -5,3 +5,4 @@ synth-2,486a3b7,synthesis,,,,,,5671.8,44884,clean checkout in CI form; 7279 flop
 place-2,486a3b7,placement,27.1,0,,,,,47892,clean checkout; test inputs held per mode; record loop +44.5 ps; utilization 53.3%
 route-1,3fe8336,global route,-159.0,-26376,9.4,0,,,,6128 hold buffers at the tree; loop select fanout and 109 ps launch-capture skew; detailed route not finished
 ci-2,3fe8336,global placement,,,,,,,,clean CI build in 1016 s; audit 0 cells off the list and SLVT 0.0%; four-state netlist check 0 unknown
+flowtest-1,uncommitted,sign-off preview,-91.9,,-8.5,0,55,7423.1,,test layout of the flow under development; routing and LVS pass; slack clocks electrical drc power ir fail
