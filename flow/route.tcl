@@ -99,8 +99,8 @@ if {$step eq "global"} {
 # Global routing
 # ------------------------------------------------------------------
 
-# The tenth of the nets with the least slack is routed first, on the
-# upper layers where it can be.
+# The tenth of the nets with the least slack takes precedence while
+# congestion is resolved.
 global_route -congestion_iterations 50 -critical_nets_percentage 10 -verbose \
     -congestion_report_file $reports/5_grt_congestion.rpt
 

@@ -298,6 +298,28 @@ proc pin_net {instance pin} {
     return [lindex [dict get $pins $pin] 0]
 }
 
+# Whether a net comes from the input port through buffers alone
+proc from_port {net port} {
+    for {set depth 0} {$depth < 16} {incr depth} {
+        if {$net eq $port} {
+            return 1
+        }
+        if {[dict exists $::aliases $net]} {
+            set net [dict get $::aliases $net]
+            continue
+        }
+        if {![dict exists $::drivers $net]} {
+            return 0
+        }
+        lassign [dict get $::drivers $net] instance pin
+        if {[cell_class [lindex [dict get $::instances $instance] 0]] ne "buffer"} {
+            return 0
+        }
+        set net [pin_net $instance A]
+    }
+    return 0
+}
+
 proc cell_class {master} {
     if {[regexp {^(BUF|HB)[^_]*_ASAP7} $master]} {
         return buffer
@@ -307,6 +329,9 @@ proc cell_class {master} {
     }
     if {[regexp {^SDFH[^_]*_ASAP7} $master]} {
         return scan_flop
+    }
+    if {[regexp {^AND2[^_]*_ASAP7} $master]} {
+        return and_gate
     }
     if {[regexp {^ICG[^_]*_ASAP7} $master]} {
         return clock_gate
@@ -433,6 +458,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
             set net [pin_net $instance A]
         } elseif {$class eq "inverter"} {
             incr inversions
+            set net [pin_net $instance A]
+        } elseif {$class eq "and_gate" && [from_port [pin_net $instance B] scan_en]} {
+            # The scan-out gate passes the chain while scan_en is high
             set net [pin_net $instance A]
         } elseif {$class eq "scan_flop" && $pin eq "QN"} {
             if {[dict exists $chained $instance]} {

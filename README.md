@@ -11,12 +11,14 @@ ten SRAM macros and about 48,000 placed cells.
 
 ## Status
 
-The RTL, testbench, constraints and flow are complete, and placement meets the trial
-target. The back end reaches global routing with no overflow, where the record loop misses
-setup by 159 ps (run route-1, with its cause and the next fixes). The block is **not signed
-off**: no whole `signoff run` has been made on a routed database from a clean build, the RTL
-is not yet frozen, and every open item is listed in `signoff/pending`. Figures come from the
-runs named, whose commits are in `runs/runs.csv`.
+The RTL, testbench, constraints and flow are complete, and the flow reaches a routed GDS
+with no router violation. The block is **not signed off**. A sign-off run of timing, layout
+and decks on the routed database of commit 3fe8336 (run route-1s) passed placement, macros,
+grid, routing, structure, crossings, corners, parasitics, power, DRC, LVS, sdc, constrained
+and exceptions, and missed setup in the record loop, clock-pin slew, signal slew on the
+`scan_en` net and static IR drop. No whole `signoff run` has been made yet, the RTL is not
+frozen, and every open item is listed in `signoff/pending`. Figures come from the runs
+named, whose commits are in `runs/runs.csv`.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -26,17 +28,19 @@ runs named, whose commits are in `runs/runs.csv`.
 | Mutants caught, all / control | 26 of 30 / 14 of 20 | 27 of 30 / 19 of 20 | `make function`, CI on 3fe8336 |
 | Placed setup slack, SS, OCV 5% | within 59 ps of the period | +27.1 ps, TNS 0 | place-2 |
 | Record loop, placed, SS | not negative | +44.5 ps | place-2 |
-| Setup slack at global routing, SS | 0 at sign-off | -159.0 ps, TNS -26,376 ps | route-1 |
-| Hold slack at global routing | 0 at sign-off | +9.4 ps | route-1 |
-| Routing overflow | 0 | 0 | route-1 |
-| Port registers in the skew window | all | 2,981 of 2,981 (estimated wires) | route-1, own clock report |
+| Routed setup slack, SS | 0 | -127.7 ps, 220 endpoints | route-1s |
+| Routed hold slack, SS and FF | 0 | +1.3 ps | route-1s |
+| Port registers, skew to their mean | 30 ps (5% of the period) | 29.7 ps | route-1s |
+| Clock-pin slew at TT | 60 ps | 99.4 ps on 15 pins | route-1s |
+| Static IR drop | 3% per rail | 5.70% VDD, 6.11% VSS | route-1s |
+| DRC, LVS, routing | clean | clean | route-1s |
+| Scan shift, nine chains | every chain shifts | 802 to 807 flops each, no mismatch | route-1s netlist |
 | Utilization at floorplan | 52%, 4:3 taller than wide | 52.4%, 151.47 x 201.96 um die | ci-2 |
 | Cell list and SLVT share | no cell off the list, SLVT at most 25% | 0 off the list, SLVT 0.0% (placed) | ci-2, `runs/audit-ci-2.txt` |
-| Static IR drop | 3% per rail | not yet measured by sign-off | |
-| DRC, LVS | sign-off | not yet run on a clean build | |
+| Power on the workload | | 62.6 mW (39.7 mW stated for the macros) | route-1s |
 
-Placed and routed figures rest on estimated parasitics and on typical-only SRAM views with a
-10% derate, so they are estimates.
+Routed figures rest on typical-only SRAM views with a 10% derate and on the macros' stated
+power, so they are estimates.
 
 ## Build
 
