@@ -199,63 +199,78 @@ foreach net [$block getNets] {
 }
 puts "cts: $separated tree nets gave their flops a leaf buffer of their own"
 
+# A half can still span more than 20 um, so the split repeats on the new
+# leaves until none does. Each pass names its twins apart, since the
+# database refuses a second instance of the same name.
 set split 0
 set moved 0
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} {
-        continue
-    }
-    set driver [driver_of $net]
-    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-        continue
-    }
-    # A leaf drives flops and the builder's dummy loads, nothing that
-    # carries the clock on
-    set sinks {}
-    set inner 0
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} {
+for {set pass 0} {$pass < 6} {incr pass} {
+    set split_in_pass 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
             continue
         }
-        set master [[$iterm getInst] getMaster]
-        if {[$master isBlock] || [regexp {^(BUF|ICG)} [$master getName]]} {
-            incr inner
+        set driver [driver_of $net]
+        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            continue
         }
-        lassign [pin_point $iterm] x y
-        lappend sinks [list $x $y $iterm]
-    }
-    if {$inner || [llength $sinks] < 2} {
-        continue
-    }
-    set xs [lmap sink $sinks {lindex $sink 0}]
-    set ys [lmap sink $sinks {lindex $sink 1}]
-    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    set inst [$driver getInst]
-    if {max($width, $height) <= 20 * $dbu} {
-        incr moved [move_to_loads $inst $net]
-        continue
-    }
-    set axis [expr {$width > $height ? 0 : 1}]
-    set sorted [lsort -integer -index $axis $sinks]
-    set far [lrange $sorted [expr {[llength $sorted] / 2}] end]
+        # A leaf drives flops and the builder's dummy loads, nothing that
+        # carries the clock on
+        set sinks {}
+        set inner 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set master [[$iterm getInst] getMaster]
+            if {[$master isBlock] || [regexp {^(BUF|ICG)} [$master getName]]} {
+                incr inner
+            }
+            lassign [pin_point $iterm] x y
+            lappend sinks [list $x $y $iterm]
+        }
+        if {$inner || [llength $sinks] < 2} {
+            continue
+        }
+        set xs [lmap sink $sinks {lindex $sink 0}]
+        set ys [lmap sink $sinks {lindex $sink 1}]
+        set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+        set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        set inst [$driver getInst]
+        if {max($width, $height) <= 20 * $dbu} {
+            if {$pass == 0} {
+                incr moved [move_to_loads $inst $net]
+            }
+            continue
+        }
+        set axis [expr {$width > $height ? 0 : 1}]
+        set sorted [lsort -integer -index $axis $sinks]
+        set far [lrange $sorted [expr {[llength $sorted] / 2}] end]
 
-    set twin [odb::dbInst_create $block [$inst getMaster] [$inst getName]_split]
-    set leaf [odb::dbNet_create $block [$net getName]_split]
-    $leaf setSigType CLOCK
-    [$twin findITerm A] connect [[$inst findITerm A] getNet]
-    [$twin findITerm Y] connect $leaf
-    foreach sink $far {
-        set iterm [lindex $sink 2]
-        $iterm disconnect
-        $iterm connect $leaf
+        set twin [odb::dbInst_create $block [$inst getMaster] [$inst getName]_split$pass]
+        set leaf [odb::dbNet_create $block [$net getName]_split$pass]
+        $leaf setSigType CLOCK
+        [$twin findITerm A] connect [[$inst findITerm A] getNet]
+        [$twin findITerm Y] connect $leaf
+        foreach sink $far {
+            set iterm [lindex $sink 2]
+            $iterm disconnect
+            $iterm connect $leaf
+        }
+        $twin setPlacementStatus PLACED
+        move_to_loads $twin $leaf
+        move_to_loads $inst $net
+        incr split
+        incr split_in_pass
     }
-    $twin setPlacementStatus PLACED
-    move_to_loads $twin $leaf
-    move_to_loads $inst $net
-    incr split
+    if {!$split_in_pass} {
+        break
+    }
 }
-puts "cts: $split spread leaves split, $moved leaf buffers moved to their loads"
+if {$split_in_pass} {
+    error "cts: leaves still span more than 20 um after $pass passes"
+}
+puts "cts: $split spread leaves split in $pass passes, $moved leaf buffers moved to their loads"
 
 # ------------------------------------------------------------------
 # Clock arrivals
