@@ -90,8 +90,11 @@ proc faster_twin {inst allow_slvt} {
     if {[$inst isDoNotTouch] || [on_clock_tree $inst]} {
         return "NULL"
     }
-    if {[regsub {_ASAP7_75t_R$} $name {_ASAP7_75t_L} twin]
-            || ($allow_slvt && [regsub {_ASAP7_75t_L$} $name {_ASAP7_75t_SL} twin])} {
+    # The restricted Liberty has no SLVT flop, latch or clock cell, while
+    # the kit's LEF has them all, so a twin must have a timing view.
+    if {([regsub {_ASAP7_75t_R$} $name {_ASAP7_75t_L} twin]
+            || ($allow_slvt && [regsub {_ASAP7_75t_L$} $name {_ASAP7_75t_SL} twin]))
+            && [llength [get_lib_cells -quiet */$twin]]} {
         return [[ord::get_db] findMaster $twin]
     }
     return "NULL"
@@ -102,7 +105,7 @@ proc path_cells {side slack_max} {
     foreach path_end [find_timing_paths -path_delay $side -group_path_count 2000 -endpoint_path_count 1 \
                           -slack_max $slack_max] {
         foreach pin [[$path_end path] pins] {
-            set inst [$::block findInst [get_full_name [get_cells -of_objects $pin]]]
+            set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
             if {$inst ne "NULL"} {
                 dict set cells [$inst getName] $inst
             }
@@ -165,15 +168,16 @@ foreach {line name} [regexp -all -inline -line {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-
         continue
     }
     dict set seen [get_full_name $net] 1
-    set db_net [$block findNet [get_full_name $net]]
+    set db_net [sta::sta_to_db_net $net]
     if {$db_net ne "NULL" && [$db_net getSigType] eq "CLOCK"} {
         continue
     }
     foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
-        set inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
-        if {$inst ne "NULL"} {
-            dict set drivers [$inst getName] $inst
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+        if {$inst eq "NULL"} {
+            error "eco: no database instance drives [get_full_name $pin]"
         }
+        dict set drivers [$inst getName] $inst
     }
 }
 # A driver that is LVT already may take SLVT, whose share the cell audit
@@ -183,7 +187,7 @@ dict for {name inst} $drivers {
     incr count [swap_faster $inst 1]
 }
 reread_parasitics
-puts "eco: [dict size $drivers] drivers of slew or capacitance misses, $count swapped to a faster twin"
+puts "eco: [dict size $seen] nets over their slew or capacitance limit, [dict size $drivers] drivers, $count swapped to a faster twin"
 
 # Every RVT cell on a path within 15 ps of failing takes its LVT twin, and
 # the round repeats on the new timing. The margin covers the spread of
