@@ -93,37 +93,15 @@ report_tns -min         >> $report
 set cells_before [llength [$block getInsts]]
 # Extraction adds coupling that the global routes do not show, which left
 # the bus wires to the second rank up to 60 ps over the slew limit. Nets
-# within a fifth of their slew or capacitance limit are repaired too.
-# The corridor nets are released for this repair alone: the global router
-# takes a few of them around the macros on M2 and M3, at four times the
-# resistance of M6, and only a buffer on such a route can hold its slew.
-# It may not use SLVT there.
-proc corridor_loads {} {
-    set loads [dict create]
-    foreach net $::held_nets {
-        foreach iterm [$net getITerms] {
-            if {[$iterm isInputSignal]} {
-                dict set loads [[$iterm getInst] getName] 1
-            }
-        }
-    }
-    return $loads
-}
-set loads_before [corridor_loads]
+# within a fifth of their slew or capacitance limit are repaired too. The
+# corridor nets stay dont_touch: they get straight guides at the end of
+# this step (see below), and the slew that their global routes show here
+# is not the slew that they will have.
 lock_edge_cells 0
-lock_corridor_nets 0
 set_dont_use [get_lib_cells *_ASAP7_75t_SL]
 repair_design -slew_margin 20 -cap_margin 20
 unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
-lock_corridor_nets 1
 lock_edge_cells 1
-set corridor_buffered 0
-foreach name [dict keys [corridor_loads]] {
-    if {![dict exists $loads_before $name]} {
-        incr corridor_buffered
-    }
-}
-puts "route: the slew repair put $corridor_buffered buffers on the [llength $::held_nets] corridor nets"
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 1000
 lock_edge_cells 0
 lock_corridor_nets 0
@@ -180,6 +158,74 @@ report_checks -path_delay max -group_path_count 5 -format end >> $report
 report_checks -path_delay min -group_path_count 5 -format end >> $report
 report_checks -path_delay max -fields {slew capacitance fanout} >> $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+
+# ------------------------------------------------------------------
+# Corridor guides
+# ------------------------------------------------------------------
+
+# The global router took about one first half of a corridor wire in five
+# the long way, around a macro or through a macro gap on M2 to M5, and a
+# few at twice their straight length. In run signoff-4 the detailed router
+# followed those guides and left seven bits at up to 391 ps against the
+# 320 ps slew limit. Each corridor
+# net therefore gets guides of its own: an M6 trunk three tiles high along
+# its driver's row, a stack from M1 to M6 over three by three tiles at each
+# pin, and an M3 and M5 jog where a pin lies off the trunk. M6 carries no
+# supply strap, and the corridor takes about a third of its tracks. A scan
+# link on a corridor net may run tens of microns along a rank, and its jog
+# is simply that long.
+proc guide_box {column_low row_low column_high row_high} {
+    set column_low  [expr {max(0, $column_low)}]
+    set row_low     [expr {max(0, $row_low)}]
+    set column_high [expr {min($::guide_columns - 1, $column_high)}]
+    set row_high    [expr {min($::guide_rows - 1, $row_high)}]
+    return [odb::new_Rect [expr {$column_low * $::guide_tile}] [expr {$row_low * $::guide_tile}] \
+                [expr {($column_high + 1) * $::guide_tile}] [expr {($row_high + 1) * $::guide_tile}]]
+}
+
+set grid [$block getGCellGrid]
+set ::guide_tile    [expr {[lindex [$grid getGridX] 1] - [lindex [$grid getGridX] 0]}]
+set ::guide_columns [llength [$grid getGridX]]
+set ::guide_rows    [llength [$grid getGridY]]
+set layers [lmap name {M1 M2 M3 M4 M5 M6} {[ord::get_db_tech] findLayer $name}]
+set trunk_layer [lindex $layers 5]
+set guided 0
+foreach net $::held_nets {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lassign [$iterm getAvgXY] found x y
+        set pin [list [expr {$x / $::guide_tile}] [expr {$y / $::guide_tile}]]
+        lappend pins $pin
+        if {[$iterm isOutputSignal]} {
+            set trunk [lindex $pin 1]
+        }
+    }
+    set columns [lmap pin $pins {lindex $pin 0}]
+    $net clearGuides
+    odb::dbGuide_create $net $trunk_layer $trunk_layer \
+        [guide_box [tcl::mathfunc::min {*}$columns] [expr {$trunk - 1}] \
+                   [tcl::mathfunc::max {*}$columns] [expr {$trunk + 1}]] 0
+    foreach pin $pins {
+        lassign $pin column row
+        for {set level 0} {$level < 5} {incr level} {
+            set guide [odb::dbGuide_create $net [lindex $layers $level] [lindex $layers [expr {$level + 1}]] \
+                [guide_box [expr {$column - 1}] [expr {$row - 1}] [expr {$column + 1}] [expr {$row + 1}]] 0]
+            $guide setIsConnectedToTerm [expr {$level == 0}]
+        }
+        set low  [expr {min($row, $trunk)}]
+        set high [expr {max($row, $trunk)}]
+        if {$high - $low > 1} {
+            foreach level {2 4} {
+                set layer [lindex $layers $level]
+                odb::dbGuide_create $net $layer $layer [guide_box $column $low $column $high] 0
+            }
+        }
+        odb::dbGuide_create $net $trunk_layer $trunk_layer \
+            [guide_box [expr {$column - 1}] [expr {$low - 1}] [expr {$column + 1}] [expr {$high + 1}]] 0
+    }
+    incr guided
+}
+puts "route: straight guides on $guided corridor nets"
 
 write_db $::env(RESULTS_DIR)/5_grt.odb
 
