@@ -101,9 +101,10 @@ run that covers it. Testbench runs are named as in the verification document.
      - A first-rank x1 or x2 scan flop drives about 24 fF across the die, 346 ps of slew against
        the 320 ps limit at SS.
      - Minor
-     - A stronger first-rank flop or one repeater per bit (floorplan document).
-     - Electrical check of the placed and routed runs. In run signoff-2 one bit, 1073, still
-       reaches 324.7 ps through a single repeater, and stays open
+     - An ``SDFHx3`` first rank, one repeater per bit at the west edge of channel 2, and a
+       straight M6 guide for each half (floorplan document, section 4.1).
+     - Electrical check of the routed runs and ``make corridor-report``. In run signoff-6 the
+       worst corridor load reads 188.4 ps at SS, and the electrical check passes
    * - R12
      - A placed WNS of -59 ps on the record loop leaves it no room, because the loop can take
        no further stage.

@@ -143,18 +143,35 @@ edge of channel 2, where column C has no pins. North of column C the site lies a
 midpoint itself. ``SDFHx3`` then drives about 91 um, with about 40% of the full wire's RC,
 and the inverter drives the last 55 um, with about 15%. Both halves of every wire are
 dont_touch, and the inverters are locked, so that placement and clock-tree repair leave them
-as planned. Two repairs may release them. Hold repair may need a buffer at a rank flop's scan
-input, which hangs on the corridor net of the flop before it. The slew repair on the global
-routes may buffer a wire that the global router took around a macro on M2 and M3, at four
-times the resistance of M6, without SLVT cells.
+as planned. Hold repair may release them, since a rank flop's scan input can need a buffer,
+and that input hangs on the corridor net of the flop before it.
 
-In run signoff-4 this plan left the first-rank flops and the repeaters as placed, put 32
-buffers on detoured first halves at global route, and left no SLVT cell on a corridor net.
-Seven bits (738 to 809) still read 348 to 391 ps at their repeater's input at SS, over the
-320 ps limit, because the detailed router took their first halves along the 4 um gap
-between records 0 and QP map 0 and down the west edge of column C, which the global estimate
-did not show (``make corridor-report`` lists them). Those wires need a held route on M6
-across the column or a second repeater.
+A split wire still needs a straight route. In run signoff-4 the global router took 211 of
+the 1,088 first halves more than a quarter longer than straight, around a macro or through
+the 4 um gap between two macros of a column on M2 to M5, and seven bits (738 to 809) read 348
+to 391 ps at their repeater's input at SS. M6 was not full: over column W it carried 15 to
+30 wires in each 5 um of height, against 78 tracks. The global-route stage therefore ends by
+giving every corridor net guides of its own: an M6 trunk three routing tiles (1.7 um) high
+along its driver's row, a stack from M1 to M6 over three by three tiles at each pin, and an
+M3 and M5 jog to any pin off the trunk, such as a scan link along the rank. The detailed
+router keeps to them.
+
+The figures below compare the first halves of runs signoff-4 and signoff-5, measured in the
+routed DEF against the straight distance from flop to repeater, the worst slew at a corridor
+load (``make corridor-report``) and the worst signal slew of sign-off.
+
+========================================  ================  ================
+Figure                                    signoff-4         signoff-5
+========================================  ================  ================
+First halves > 1.25 x straight + 10 um    211               2
+Share of their length on M6               65.5%             97.0%
+Share on M2 and M3                        10.3%             0.9%
+Worst corridor load slew at SS            390.8 ps          188.4 ps
+Worst signal slew at SS, any net          390.8 ps          309.9 ps
+========================================  ================  ================
+
+The two long first halves of signoff-5 (bits 743 and 745) each carry a scan link 48 to 61 um
+along the first rank on M3.
 
 .. image:: img/placement.png
    :width: 50%

@@ -8,8 +8,8 @@ Samtsel-CCR integration notes
 ``samtsel_ccr`` is one hardened block of the NIC's transmit path, with ten SRAM macros
 inside, in ASAP7 on the restricted libraries. It is delivered as the views below, all built
 from the routed database by this repository. The interface specification defines the ports,
-registers and reset behaviour. Figures in this document come from run signoff-4 (commit
-8d56246) unless a table names another run.
+registers and reset behaviour. Figures in this document come from run signoff-6 (commit
+c100ef3), the signed-off build, unless a table names another run.
 
 =========================  =====================================  ===========================
 View                       File (``build/samtsel_ccr/views``)     Make target
@@ -71,8 +71,8 @@ the analysis again with its own sources.
 =====================  ==================
 Figure                 Value
 =====================  ==================
-Worst drop on VDD      2.71% (19.0 mV), at the event buffer
-Worst drop on VSS      2.91% (20.4 mV), by the south-west corner
+Worst drop on VDD      2.70% (18.9 mV), at the event buffer
+Worst drop on VSS      2.83% (19.8 mV), by the south-west corner
 =====================  ==================
 
 4. Clocks
@@ -89,16 +89,17 @@ path from that mean, are given below for the functional mode.
 Clock             Corner  Mean arrival    Port registers, farthest from
                           at registers    the mean
 ================  ======  ==============  ==============================
-``core_clk``      SS      385.4 ps        37.9 ps (2,981 registers)
-``core_clk``      TT      285.5 ps        23.5 ps
-``core_clk``      FF      229.7 ps        16.2 ps
-``fabric_clk``    SS      258.8 ps        47.8 ps (364 registers)
-``fabric_clk``    TT      189.0 ps        34.7 ps
-``fabric_clk``    FF      150.5 ps        27.6 ps
+``core_clk``      SS      381.9 ps        22.0 ps (2,981 registers)
+``core_clk``      TT      282.9 ps        14.1 ps
+``core_clk``      FF      227.6 ps        13.7 ps
+``fabric_clk``    SS      258.3 ps        44.0 ps (364 registers)
+``fabric_clk``    TT      188.8 ps        31.7 ps
+``fabric_clk``    FF      150.3 ps        24.7 ps
 ================  ======  ==============  ==============================
 
 The sign-off limit of that distance is 58.8 ps for ``core_clk`` and 125 ps for ``fabric_clk``
-(5% of the period). The SRAM clock pins stand 10 to 27 ps after the registers' mean at SS.
+(5% of the period). The SRAM clock pins stand 11 to 56 ps after the registers' mean at SS,
+the latest being records bank 1.
 
 The clocked registers are balanced only inside the block. Each clock port is assumed to be
 driven like every other input, by a ``BUFx2_ASAP7_75t_R``, and each output to drive 5 fF.
@@ -170,7 +171,7 @@ estimate.
 ================================  ==========
 Figure                            Value
 ================================  ==========
-Total                             63.5 mW
+Total                             62.8 mW
 Macros (stated)                   39.7 mW
 Clock network                     6.3 mW
 Leakage                           1.3 mW
@@ -184,9 +185,9 @@ corner and every timing figure that rests on a macro is an estimate. The macro p
 drop analysis use the stated macro power (1.5 mW for a 256x128 macro, 0.8 mW for a smaller
 one).
 
-The block is not signed off. Run signoff-4 left two items open, listed in
-``signoff/pending``. Seven bits of the pass-through (738 to 809) reach 348 to 391 ps of slew at
-their repeater's input at SS, against 320 ps, on first-half routes that the router took
-around the gap between records 0 and QP map 0. One register clock pin
-(``u_engine.op_qp_q[0]``) reaches 73.05 ps at TT, against 60 ps. Both are inside the block and
-change nothing at its boundary.
+The block is signed off: run signoff-6 ended SIGNOFF PASS with ``signoff/pending`` empty.
+Two margins stand below the project's own targets, though inside the sign-off limits. The
+worst hold slack is +2.0 ps at FF (target +3 ps), on the path from ``scan_in[1]`` to the
+scan input of a first-rank flop, so a chip that drives ``scan_in`` faster than a
+``BUFx2_ASAP7_75t_R`` should check that path. The worst signal slew is 309.9 ps at SS
+(limit 320 ps), on the net from the ``scan_out[7]`` gate to its port buffer.

@@ -25,3 +25,9 @@ preview-1,362a41b,sign-off preview on work copy,23.0,0,-0.6,0,0,,,signoff --only
 signoff-4,8d56246,whole sign-off,17.8,0,5.4,0,0,7609.6,57289,clean build (stage inputs of 8e8b8ff equal); 25 passed; fail: electrical (7 corridor bits up to 390.8 ps and 1 splitter net at 327.0 ps) and clocks (73.05 ps at TT on 1 pin); port skew 37.9 ps; IR 2.71%/2.91%; 63.5 mW
 signoff-4b,30c4304,whole sign-off,17.8,0,5.4,0,0,7609.6,57289,same layout as signoff-4 with its two items in signoff/pending: SIGNOFF OPEN 26 passed; record 19 of 19 within 2%
 signoff-4r,30c4304,release sign-off,17.8,0,5.4,0,0,7609.6,57289,signoff run --release on the same layout: SIGNOFF FAIL 26 passed; failed clocks and electrical (nothing may be open)
+cts-6,190d16a,clock tree,5.2,0,3.2,,,,,scan database of signoff-4; leaf split repeated: 46 leaves split in 3 passes (was 30 in 1); 6867 hold buffers (was 6827)
+eco-6,43ce542,ECO,17.8,0,5.4,,,,,routed database of signoff-4; drivers found through the timer: 8 slew nets and 8 drivers (was 0); place13803/A inside its limit
+route-5t,uncommitted,detailed route,,,,,0,,,global-route database of signoff-4 with straight corridor guides: 0 violations after 4 iterations; database lost (script edited under the running session)
+signoff-5,3667bd5,whole sign-off,26.1,0,2.0,0,0,7612.3,57329,clean build; 25 passed; electrical and clocks fail only on their pending rows; slew 309.9 ps SS; clock pin 34.4 ps TT; corridor 188.4 ps
+signoff-6,c100ef3,whole sign-off,26.1,0,2.0,0,0,7612.3,57329,clean build with signoff/pending empty: SIGNOFF PASS 27 passed; databases equal to signoff-5; every own check passes; hold target +3 ps missed at FF (+2.0)
+signoff-6r,c100ef3,release sign-off,26.1,0,2.0,0,0,7612.3,57329,signoff run --release on the signoff-6 layout: SIGNOFF PASS 28 passed; record 19 of 19 within 2%

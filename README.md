@@ -5,38 +5,38 @@ built in ASAP7 for an 850 MHz core clock. It maps queue pairs to 512 destination
 runs one DCQCN recursion per record, and splits each record's rate among up to eight member
 queue pairs by weight, four member rates per cycle. The port's 1,088-bit transmit bus
 crosses the same outline west to east through two scanned register stages. The block holds
-ten SRAM macros and 57,289 placed standard cells, taps and fill aside (run signoff-4).
+ten SRAM macros and 57,329 placed standard cells, taps and fill aside (run signoff-6).
 
 <img src="doc/img/layout_final_small.png" width="300" alt="Routed samtsel_ccr: macros magenta, pass-through ranks yellow, bus corridor blue; supply, fill and other routing hidden">
 
 ## Results
 
-Every figure below comes from run signoff-4, `make signoff` on a clean checkout of commit
-8d56246 (RTL frozen at ee28165), unless the row names another run. The runs are listed in
-`runs/runs.csv`, and the record of this one is `runs/route-3.rst`.
+Every figure below comes from run signoff-6, `make signoff` on a clean checkout of commit
+c100ef3 (RTL frozen at ee28165), unless the row names another run. The runs are listed in
+`runs/runs.csv`, and the record of this one is `runs/route-4.rst`.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Throughput | 425 M updates/s | 425.2 M updates/s | signoff-4, bench `workload` |
-| Event latency | at most 16 cycles | 14 cycles (worst parity) | signoff-4, bench `latency` |
-| Coverage, lines / branches | 90% / 90% | 99.7% / 99.0% | signoff-4 |
-| Mutants caught, all / control | 85% / 70% | 28 of 30 / 19 of 20 | signoff-4 |
-| Setup slack, func, SS / TT / FF | 0 | +17.8 / +166.5 / +234.5 ps | signoff-4 |
-| Setup slack, shift, SS | 0 | +57.8 ps | signoff-4 |
-| Hold slack, every corner and mode | 0 | +5.4 ps (FF), +16.3 ps (TT), +25.5 ps (SS) | signoff-4 |
-| Port registers from their mean, core_clk, SS | 58.8 ps (5% of the period) | 37.9 ps | signoff-4 |
-| Clock-pin slew at TT | 60 ps | **73.05 ps on 1 of 7,300 pins (open)** | signoff-4 |
-| Signal slew at SS | 320 ps | **390.8 ps on 8 pins, 7 of them corridor bits (open)** | signoff-4 |
-| Static IR drop | 3% per rail | 2.71% VDD (19.0 mV), 2.91% VSS (20.4 mV) | signoff-4 |
-| DRC, LVS, routing | clean | clean, 0 router violations | signoff-4 |
-| Equivalence, RTL and netlist to final layout | proved | equiv and rtl pass | signoff-4 |
-| Gate simulation, every run, four starts | pass | 22 of 22 | signoff-4 |
-| Power on the workload | | 63.5 mW (39.7 mW stated for the macros) | signoff-4 |
-| Outline | 4:3, at most 30,600 um2 | 151.47 x 201.96 um, 30,591 um2 | signoff-4 |
-| Cell list and SLVT share | no cell off the list, SLVT at most 25% | 0 off the list, SLVT 0.3% (160), none on clock or corridor nets | signoff-4, `make audit` |
-| Scan shift, nine chains | every chain shifts | 802 to 810 flops each, 0 mismatches in 2,478 shift cycles | signoff-4, `make scanshift` |
-| Four-state, control outputs after reset | no X | 0 unknown in 13,944 core samples, RTL and both netlists | signoff-4, `make fourstate-final` |
-| Hand-off views against the final database | equal within the stated tolerances | 2,534 LEF pins equal; Liberty arcs of 31 ports within bounds at SS, TT and FF; SDC slack equal at all 2,532 ports in both modes | signoff-4, `make check-views` |
+| Throughput | 425 M updates/s | 425.2 M updates/s | signoff-6, bench `workload` |
+| Event latency | at most 16 cycles | 14 cycles (worst parity) | signoff-6, bench `latency` |
+| Coverage, lines / branches | 90% / 90% | 99.7% / 99.0% | signoff-6 |
+| Mutants caught, all / control | 85% / 70% | 28 of 30 / 19 of 20 | signoff-6 |
+| Setup slack, func, SS / TT / FF | 0 | +26.1 / +169.0 / +236.1 ps | signoff-6 |
+| Setup slack, shift, SS | 0 | +65.3 ps | signoff-6 |
+| Hold slack, every corner and mode | 0 | +2.0 ps (FF, below the +3 ps margin aimed at), +11.9 ps (TT), +20.3 ps (SS) | signoff-6 |
+| Port registers from their mean, core_clk, SS | 58.8 ps (5% of the period) | 22.0 ps | signoff-6 |
+| Clock-pin slew at TT | 60 ps | 34.4 ps | signoff-6 |
+| Signal slew at SS | 320 ps | 309.9 ps; pass-through wires 188.4 ps | signoff-6, `make corridor-report` |
+| Static IR drop | 3% per rail | 2.70% VDD (18.9 mV), 2.83% VSS (19.8 mV) | signoff-6 |
+| DRC, LVS, routing | clean | clean, 0 router violations | signoff-6 |
+| Equivalence, RTL and netlist to final layout | proved | equiv and rtl pass | signoff-6 |
+| Gate simulation, every run, four starts | pass | 22 of 22 | signoff-6 |
+| Power on the workload | | 62.8 mW (39.7 mW stated for the macros) | signoff-6 |
+| Outline | 4:3, at most 30,600 um2 | 151.47 x 201.96 um, 30,591 um2 | signoff-6 |
+| Cell list and SLVT share | no cell off the list, SLVT at most 25% | 0 off the list, SLVT 0.3% (197), none on clock or corridor nets | signoff-6, `make audit` |
+| Scan shift, nine chains | every chain shifts | 802 to 810 flops each, 0 mismatches in 2,478 shift cycles | signoff-6, `make scanshift` |
+| Four-state, control outputs after reset | no X | 0 unknown in 13,944 core samples, RTL and both netlists | signoff-6, `make fourstate-final` |
+| Hand-off views against the final database | equal within the stated tolerances | 2,534 LEF pins equal; Liberty arcs of 31 ports within bounds at SS, TT and FF; SDC slack equal at all 2,532 ports in both modes | signoff-6, `make check-views` |
 
 Routed figures rest on typical-only SRAM views with a 10% derate and on the macros' stated
 power, so timing, power and drop are estimates. The routed layout and the congestion map of
@@ -46,25 +46,26 @@ its global routing are shown below.
 
 ## Release 1.0
 
-The block is **not signed off**. Release 1.0 is the routed database of run signoff-4:
-`make signoff` on a clean checkout of commit 8d56246, whose stage inputs equal those of this
-commit, so `make signoff` here rebuilds the same databases. The run ended SIGNOFF FAIL with 25
-checks passed and two failed. With those two listed in `signoff/pending`, the same layout ends
-SIGNOFF OPEN with 26 checks passed (signoff-4b), and `signoff run --release` ends SIGNOFF FAIL,
-since nothing may be open for a release (signoff-4r). The design is one level with no hardened block, so the run's timing is
-its flat timing.
+Release 1.0 is the routed database of run signoff-6: `make signoff` on a clean checkout of
+commit c100ef3, with `signoff/pending` empty. It ended **SIGNOFF PASS** with 27 checks
+passed, and every own check of the make passed. `signoff run --release` on the same layout
+ended SIGNOFF PASS with 28 checks passed, the recorded figures among them (signoff-6r). The
+design is one level with no hardened block, so the run's timing is its flat timing. Two
+clean builds (signoff-5 of 3667bd5 and signoff-6) gave the same databases.
 
-Closed in this release: setup and hold with margin in both modes at every corner, port skew
-(37.9 ps against 58.8), no SLVT cell on a clock or corridor net, repeatable builds
-(`runs/repeat-1.rst`), and the hand-off views with their read-back checks.
+Closed in this release: every sign-off limit, with setup +26.1 ps at SS, clock-pin slew
+34.4 ps at TT (limit 60), port skew 22.0 ps (window 58.8), the pass-through wires at 188.4 ps
+at SS (limit 320) with no SLVT cell on them, repeatable builds, and the hand-off views with
+their read-back checks.
 
-Open, with cause and figure in `signoff/pending` and `runs/route-3.rst`:
+Open, inside the sign-off limits (`runs/route-4.rst`):
 
-- Seven pass-through bits (738 to 809) reach 348 to 391 ps of slew at their repeater's input
-  at SS, against 320 ps. Their first halves were routed around the gap between records 0 and
-  QP map 0. One splitter net reads 327.0 ps.
-- One register clock pin (`u_engine.op_qp_q[0]`) reaches 73.05 ps at TT, against 60 ps. It
-  hangs on the far half of a leaf that was split only once.
+- Hold slack is +2.0 ps at FF, below the +3 ps margin aimed at, on one input path
+  (`scan_in[1]` to the scan input of `u_passthru.rank1_q[193]`). Every cell on it is RVT, so
+  the threshold ECO cannot slow it; a larger hold margin for input ports at global route is
+  the next step.
+- The worst signal slew is 309.9 ps at SS (limit 320 ps), on the net from the `scan_out[7]`
+  gate to its port buffer.
 
 **RTL freeze:** the RTL is frozen at commit ee28165. An RTL change needs a reason from a
 report, a review finding or a failing test.
