@@ -51,7 +51,9 @@ commit c100ef3, with `signoff/pending` empty. It ended **SIGNOFF PASS** with 27 
 passed, and every own check of the make passed. `signoff run --release` on the same layout
 ended SIGNOFF PASS with 28 checks passed, the recorded figures among them (signoff-6r). The
 design is one level with no hardened block, so the run's timing is its flat timing. Two
-clean builds (signoff-5 of 3667bd5 and signoff-6) gave the same databases.
+clean builds (signoff-5 of 3667bd5 and signoff-6) gave the same databases. The commits after
+c100ef3 change only records and documents, so `make signoff` on them rebuilds the same
+layout.
 
 Closed in this release: every sign-off limit, with setup +26.1 ps at SS, clock-pin slew
 34.4 ps at TT (limit 60), port skew 22.0 ps (window 58.8), the pass-through wires at 188.4 ps
