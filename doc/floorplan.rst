@@ -149,7 +149,7 @@ and that input hangs on the corridor net of the flop before it.
 A split wire still needs a straight route. In run signoff-4 the global router took 211 of
 the 1,088 first halves more than a quarter longer than straight, around a macro or through
 the 4 um gap between two macros of a column on M2 to M5, and seven bits (738 to 809) read 348
-to 391 ps at their repeater's input at SS. M6 was not full: over column W it carried 15 to
+to 391 ps at their repeater's input at SS. M6 was not full: over column W it carried mostly 15 to
 30 wires in each 5 um of height, against 78 tracks. The global-route stage therefore ends by
 giving every corridor net guides of its own: an M6 trunk three routing tiles (1.7 um) high
 along its driver's row, a stack from M1 to M6 over three by three tiles at each pin, and an

@@ -25,7 +25,7 @@ Bit 781 left its flop southward, crossed column W on M2 through the 4 um gap bet
 0 and QP map 0, wandered north through channel 1 on M2 and M3, and crossed column C on M4
 above QP map 1 at y = 178.7 um, never touching M6. Its global-route guides in 5_grt.odb
 take the same course, so the global router chose it and the detailed router followed. M6 was
-not full: over column W (x = 18 um) it carried 15 to 30 wires in each 5 um of height against
+not full: over column W (x = 18 um) it carried mostly 15 to 30 wires in each 5 um of height against
 78 tracks, fewer wires than there are corridor bits, since some bits went around. The
 global-route slew repair had been allowed onto the corridor to buffer such wires (32
 buffers), but it judged the global routes, and the detailed routes of bits 738 to 809 were
