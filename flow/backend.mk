@@ -139,9 +139,9 @@ $(DESIGN_DIR)/6_final.odb $(DESIGN_DIR)/6_final.def: $(DESIGN_DIR)/6_final.gds
 # Hand-off views
 # ------------------------------------------------------------------
 
-# The model session of a corner writes its SPEF, its Liberty model and, at
-# TT, the netlist and abstract. A mode session of that corner reads the SPEF
-# back, reports timing and, at SS, writes the SDC of its mode.
+# The model session of a corner writes its SPEF, its late and early Liberty
+# models and, at TT, the netlist and abstract. A mode session of that corner
+# reads the SPEF back, reports timing and, at SS, writes the SDC of its mode.
 VIEWS_THREADS := $(NUM_THREADS)
 VIEW_SESSIONS := SS:model TT:model FF:model SS:func TT:func FF:func SS:shift TT:shift FF:shift
 
@@ -170,9 +170,10 @@ $(VIEWS_DIR)/contents.txt: $(STAMP_DIR)/views.stamp
 	@cat $@
 
 # Every view is read back once and held to the final database: the LEF to
-# the final DEF, each Liberty model to flat timing of a sample of ports at
-# its corner, and the written SDC to the flow's SDC at SS. The timer
-# sessions run on one thread each, as many at a time as there are threads.
+# the final DEF, the late and early Liberty models of each corner to flat
+# timing of a sample of ports at that corner, and the written SDC to the
+# flow's SDC at SS. The timer sessions run on one thread each, as many at a
+# time as there are threads.
 CHECK_VIEWS_DIR   := $(DESIGN_DIR)/check_views
 CHECK_VIEWS_STEPS := $(foreach corner,SS TT FF,flat_$(corner) model_$(corner)) \
                      $(foreach mode,func shift,$(foreach source,flow written handoff,sdc_$(mode)_$(source)))
@@ -204,7 +205,7 @@ $(VIEWS_FIGURES)/%.tsv:
 # replaced, and only the figures that read the replaced file are taken again.
 VIEWS_CASE     := tests/cases/views
 VIEWS_CASE_DIR := $(DESIGN_DIR)/tests/views
-VIEWS_CASES    := lef liberty sdc
+VIEWS_CASES    := lef liberty early arcs sdc
 
 test-check-views: check-views
 	@rm -rf $(VIEWS_CASE_DIR)
@@ -215,7 +216,7 @@ test-check-views: check-views
 	    ln -s $(abspath $(VIEWS_DIR))/$(DESIGN)* $$views/; \
 	    cp $(CHECK_VIEWS_DIR)/*.tsv $(CHECK_VIEWS_DIR)/*.v $$figures/; \
 	    $(TCLSH) $(VIEWS_CASE)/plant_$$case.tcl $(VIEWS_DIR) $$views || exit 1; \
-	    case $$case in liberty) redo="model_SS";; sdc) redo="sdc_func_written sdc_func_handoff";; *) redo="";; esac; \
+	    case $$case in liberty|early|arcs) redo="model_SS";; sdc) redo="sdc_func_written sdc_func_handoff";; *) redo="";; esac; \
 	    if [ -n "$$redo" ]; then \
 	        for step in $$redo; do rm $$figures/$$step.tsv; done; \
 	        $(MAKE) --no-print-directory -j $(VIEWS_THREADS) check-views-figures VIEWS_FIGURES=$$figures VIEWS_CHECKED=$$views || exit 1; \
@@ -228,6 +229,9 @@ test-check-views: check-views
 	        echo "test-check-views: FAIL, the planted $$case view failed another comparison too"; exit 1; fi; \
 	done
 	@echo "test-check-views: PASS, each planted view failed its own comparison and no other"
+
+# The planted views need the final database, so they run with sign-off
+own-signoff: test-check-views
 
 # ------------------------------------------------------------------
 # Clock report

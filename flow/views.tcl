@@ -47,20 +47,134 @@ read_spef $views/${design_name}_$corner.spef
 set ::clock_tree_built 1
 
 # ------------------------------------------------------------------
-# Timing model
+# Late timing model
 # ------------------------------------------------------------------
 
 # write_timing_model drops the SDC's port delays and derates, but it keeps
 # the port drivers and adds a set port load to every point of its load
-# axis. Drivers and loads are therefore left out of this session, since
-# the level above sets its own. The model is of the functional mode.
+# axis. Drivers, loads, port delays and derates are therefore left out of
+# this session, since the level above sets its own, and the early arrivals
+# below are taken as the model is. The model is of the functional mode.
 if {$session eq "model"} {
     set ::SIGNOFF_MODE func
-    proc set_driving_cell {args} {}
-    proc set_load {args} {}
+    set held {set_input_delay set_output_delay set_load set_driving_cell set_timing_derate}
+    foreach command $held {
+        rename $command sdc_$command
+        proc $command {args} {}
+    }
     read_sdc $::env(SDC_FILE)
-    write_timing_model -library_name ${design_name}_$corner -cell_name $design_name \
-        $views/${design_name}_$corner.lib
+    foreach command $held {
+        rename $command {}
+        rename sdc_$command $command
+    }
+
+    set late_file $views/${design_name}_$corner.lib
+    write_timing_model -library_name ${design_name}_$corner -cell_name $design_name $late_file
+}
+
+# ------------------------------------------------------------------
+# Early timing model
+# ------------------------------------------------------------------
+
+# write_timing_model takes only the latest arrival at an output, so the
+# early model is written from the late one. Each clock-to-output table
+# moves by the earliest less the latest arrival at the port, and each
+# transition table by the earliest less the latest slew, both at the
+# port's own load. The setup and hold constraints stay as they are. The
+# level above reads this library with read_liberty -min.
+if {$session eq "model"} {
+    set channel [open $late_file r]
+    set late_lines [split [read $channel] "\n"]
+    close $channel
+
+    # Output clocks
+    set output_clock {}
+    set pin ""
+    foreach line $late_lines {
+        if {[regexp {^\s*pin\("([^"]+)"\)} $line -> name]} {
+            set pin $name
+        } elseif {[regexp {^\s*related_pin : "([^"]+)";} $line -> related]} {
+            set clock_pin $related
+        } elseif {[regexp {^\s*timing_type : (\w+);} $line -> type]} {
+            set direction [get_property [get_ports $pin] direction]
+            if {$direction eq "output" && $type ne "rising_edge"} {
+                error "views: $pin has a $type arc, which the early model does not cover"
+            }
+            if {$direction eq "output"} {
+                dict lappend output_clock $clock_pin $pin
+            }
+        }
+    }
+
+    # Earliest and latest arrival at each output
+    set outputs {}
+    foreach clock [all_clocks] {
+        set clock_pin [get_full_name [get_property $clock sources]]
+        if {[dict exists $output_clock $clock_pin]} {
+            set names [dict get $output_clock $clock_pin]
+            set_output_delay 0 -clock $clock [get_ports $names]
+            set outputs [concat $outputs $names]
+        }
+    }
+    set arrival {}
+    foreach side {min max} {
+        foreach transition {rise fall} {
+            foreach path [find_timing_paths -${transition}_to [get_ports $outputs] -path_delay $side \
+                              -group_path_count 100000 -endpoint_path_count 1] {
+                dict set arrival [get_full_name [$path pin]] $side $transition \
+                    [sta::time_sta_ui [$path data_arrival_time]]
+            }
+        }
+    }
+
+    # Early tables
+    set shift {}
+    set early_lines {}
+    set table ""
+    foreach line $late_lines {
+        if {[regexp {^library \((\w+)\)} $line -> name]} {
+            set line "library (${name}_early) \{"
+        } elseif {[regexp {^\s*pin\("([^"]+)"\)} $line -> name]} {
+            set pin $name
+            set type ""
+            set table ""
+        } elseif {[regexp {^\s*timing_type : (\w+);} $line -> type]} {
+            set table ""
+        } elseif {$type eq "rising_edge" && [regexp {^\s*(cell|rise|fall)_(rise|fall|transition)\(} $line -> first second]} {
+            set table [expr {$second eq "transition" ? "slew_$first" : "delay_$second"}]
+        } elseif {$table ne "" && [regexp {^(\s*values\(")([^"]*)("\);)$} $line -> head numbers tail]} {
+            lassign [split $table _] kind transition
+            if {![dict exists $arrival $pin min $transition] || ![dict exists $arrival $pin max $transition]} {
+                error "views: no $transition arrival at $pin for the early model"
+            }
+            if {$kind eq "delay"} {
+                set offset [expr {[dict get $arrival $pin min $transition] - [dict get $arrival $pin max $transition]}]
+                dict set shift $pin $transition $offset
+            } else {
+                set port [get_ports $pin]
+                set offset [expr {[get_property $port slew_min_$transition] - [get_property $port slew_max_$transition]}]
+            }
+            set values {}
+            foreach number [split $numbers ,] {
+                lappend values [format %.5f [expr {$number + $offset}]]
+            }
+            set line $head[join $values ,]$tail
+            set table ""
+        }
+        lappend early_lines $line
+    }
+
+    set channel [open $views/${design_name}_${corner}_early.lib w]
+    puts -nonewline $channel [join $early_lines "\n"]
+    close $channel
+
+    set offsets {}
+    dict for {pin transitions} $shift {
+        lappend offsets {*}[dict values $transitions]
+    }
+    set offsets [lsort -real $offsets]
+    puts [format "views: early model %s, %d outputs, clock to output %.1f to %.1f ps below the late model" \
+              $corner [dict size $shift] [expr {-[lindex $offsets end]}] [expr {-[lindex $offsets 0]}]]
 }
 
 # ------------------------------------------------------------------

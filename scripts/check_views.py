@@ -11,13 +11,17 @@ DESIGN  = "samtsel_ccr"
 CORNERS = ("SS", "TT", "FF")
 MODES   = ("func", "shift")
 
-# Tolerances. The model's input arcs are the flat timer's own margins. Its
+# Tolerances. The models' input arcs are the flat timer's own margins. Their
 # output arcs leave out the resistance of the port net, which can only make
 # them early (5.7 ps at 23 fF on the longest port net at SS). The Liberty
 # bounds are the model's figure less the flat one, earliest and latest.
 POSITION_UM = 0.001
 LIBERTY_PS  = {"input": (-1.0, 1.0), "output": (-8.0, 1.0)}
 SLACK_PS    = 0.01
+
+# Arcs of the late model and of the early one, as the check names them
+LATE_ARCS  = {"setup": "input", "clock_to_output": "output"}
+EARLY_ARCS = {"hold": "input", "clock_to_output_early": "output"}
 
 # Edges of the integration notes, by port name
 EDGES = (
@@ -310,44 +314,102 @@ def bounds(side):
     return f"{earliest:+.0f} to {latest:+.0f} ps"
 
 
-def check_liberty(figures, result):
+def read_liberty_arcs(path):
+    if not os.path.exists(path):
+        raise Unreadable(f"{path} is missing")
+    model = {"library": None, "cells": [], "arcs": set()}
+    pin = related = None
+    with open(path) as handle:
+        for line in handle:
+            line = line.strip()
+            match = re.match(r'library \((\w+)\)', line)
+            if match:
+                model["library"] = match.group(1)
+            match = re.match(r'cell \("([^"]+)"\)', line)
+            if match:
+                model["cells"].append(match.group(1))
+            match = re.match(r'pin\("([^"]+)"\)', line)
+            if match:
+                pin = match.group(1)
+            if line.startswith("timing()"):
+                related = ""
+            match = re.match(r'related_pin : "([^"]+)";', line)
+            if match:
+                related = match.group(1)
+            match = re.match(r"timing_type : (\w+);", line)
+            if match:
+                model["arcs"].add((pin, related, match.group(1)))
+    if model["library"] is None or not model["arcs"]:
+        raise Unreadable(f"{path}: no library or no timing arc read")
+    return model
+
+
+def arc_summary(arcs):
+    counts = {}
+    for pin, related, arc_type in arcs:
+        counts[arc_type] = counts.get(arc_type, 0) + 1
+    return ", ".join(f"{count} {arc_type}" for arc_type, count in sorted(counts.items()))
+
+
+def compare_arcs(corner, flat, model, late, early, result):
+    problems = [f"read warning '{message}'" for message in model["messages"]]
+    if flat["sample"] != model["sample"]:
+        problems.append("the two samples differ")
+    if late["cells"] != [DESIGN] or early["cells"] != [DESIGN]:
+        problems.append(f"cells {late['cells']} late and {early['cells']} early, not {DESIGN} alone")
+    for arc in sorted(late["arcs"] ^ early["arcs"]):
+        problems.append(f"{arc[2]} {arc[1]} -> {arc[0]} only in the {'late' if arc in late['arcs'] else 'early'} model")
+    for key in sorted(set(flat["arcs"]) ^ set(model["arcs"])):
+        problems.append(f"{' '.join(key)} only in the {'flat timing' if key in flat['arcs'] else 'models'}")
+    kinds = {key[1] for key in flat["arcs"]}
+    missing = sorted((set(LATE_ARCS) | set(EARLY_ARCS)) - kinds)
+    if missing:
+        problems.append(f"no {', '.join(missing)} arc was measured")
+    if problems:
+        result.failed("arcs", f"{corner}: differences {len(problems)}, first {'; '.join(problems[:3])}")
+    else:
+        result.passed("arcs", f"{corner}: late and early models read without warning and hold the same arcs "
+                              f"({arc_summary(late['arcs'])}), and the {len(flat['arcs'])} sampled arcs of the "
+                              f"flat timing are all in them")
+
+    setup = {pin for pin, related, arc_type in late["arcs"] if arc_type.startswith("setup")}
+    hold = {pin for pin, related, arc_type in early["arcs"] if arc_type.startswith("hold")}
+    if setup - hold:
+        result.note("arcs", f"{corner}: inputs with a setup arc and no hold arc: {', '.join(sorted(setup - hold))}")
+
+
+def compare_values(group, label, arcs, corner, flat, model, result):
+    keys = sorted(key for key in set(flat["arcs"]) & set(model["arcs"]) if key[1] in arcs)
+    worst = {"input": 0.0, "output": 0.0}
+    problems = []
+    for key in keys:
+        side = arcs[key[1]]
+        difference = model["arcs"][key] - flat["arcs"][key]
+        if abs(difference) > abs(worst[side]):
+            worst[side] = difference
+        earliest, latest = LIBERTY_PS[side]
+        if not earliest <= difference <= latest:
+            problems.append(f"{' '.join(key)}: model {model['arcs'][key]:.2f} ps, flat {flat['arcs'][key]:.2f} ps")
+    names = " and ".join(name.replace("_", " ") for name in arcs)
+    if not keys:
+        problems.append(f"no {names} arc was compared")
+    if problems:
+        result.failed(group, f"{corner}: differences {len(problems)}, first {'; '.join(problems[:3])}")
+    else:
+        result.passed(group, f"{corner}: {len(keys)} {label} arcs ({names}) as the flat timing, largest "
+                             f"difference {worst['input']:+.3f} ps on inputs (bounds {bounds('input')}) and "
+                             f"{worst['output']:+.3f} ps on outputs (bounds {bounds('output')})")
+
+
+def check_liberty(views, figures, result):
     for corner in CORNERS:
         flat = arc_figures(os.path.join(figures, f"flat_{corner}.tsv"))
         model = arc_figures(os.path.join(figures, f"model_{corner}.tsv"))
-        problems = [f"read warning '{message}'" for message in model["messages"]]
-        if flat["sample"] != model["sample"]:
-            problems.append("the two samples differ")
-
-        late = {key for key in flat["arcs"] if key[1] != "clock_to_output_early"}
-        model_late = {key for key in model["arcs"] if key[1] != "clock_to_output_early"}
-        for key in sorted(late ^ model_late):
-            problems.append(f"{' '.join(key)} only in the {'flat timing' if key in late else 'model'}")
-
-        worst = {"input": 0.0, "output": 0.0}
-        for key in sorted(late & model_late):
-            side = "input" if key[4] == "-" else "output"
-            difference = model["arcs"][key] - flat["arcs"][key]
-            if abs(difference) > abs(worst[side]):
-                worst[side] = difference
-            earliest, latest = LIBERTY_PS[side]
-            if not earliest <= difference <= latest:
-                problems.append(f"{' '.join(key)}: model {model['arcs'][key]:.2f} ps, flat {flat['arcs'][key]:.2f} ps")
-
-        early = [model["arcs"][key] - value for key, value in flat["arcs"].items()
-                 if key[1] == "clock_to_output_early" and key in model["arcs"]]
-        interfaces = ", ".join(sorted(set(flat["sample"].values())))
-        if not late:
-            problems.append("no arc was measured")
-        if problems:
-            result.failed("liberty", f"{corner}: differences {len(problems)}, first {'; '.join(problems[:3])}")
-        else:
-            result.passed("liberty", f"{corner}: {len(late)} arcs of {len(flat['sample'])} ports ({interfaces}) "
-                                     f"as the flat timing, largest difference {worst['input']:+.3f} ps on inputs "
-                                     f"(bounds {bounds('input')}) and {worst['output']:+.3f} ps on outputs "
-                                     f"(bounds {bounds('output')})")
-        if early:
-            result.note("liberty", f"{corner}: the model has no early clock-to-output arc, so its early "
-                                   f"arrival is up to {max(early):.1f} ps later than the flat timing's")
+        late = read_liberty_arcs(os.path.join(views, f"{DESIGN}_{corner}.lib"))
+        early = read_liberty_arcs(os.path.join(views, f"{DESIGN}_{corner}_early.lib"))
+        compare_arcs(corner, flat, model, late, early, result)
+        compare_values("liberty", "late", LATE_ARCS, corner, flat, model, result)
+        compare_values("early", "early", EARLY_ARCS, corner, flat, model, result)
 
 
 # ------------------------------------------------------------------
@@ -417,7 +479,7 @@ def main():
 
     result = Result()
     for name, check in (("lef", lambda: check_lef(arguments.views, arguments.def_path, result)),
-                        ("liberty", lambda: check_liberty(arguments.figures, result)),
+                        ("liberty", lambda: check_liberty(arguments.views, arguments.figures, result)),
                         ("sdc", lambda: check_sdc(arguments.figures, result))):
         try:
             check()

@@ -138,15 +138,18 @@ proc measure_outputs {ports spef} {
 # Liberty model in a wrapper
 # ------------------------------------------------------------------
 
-# The model is read as the level above reads it: the abstract and the
-# Liberty view, one instance in a wrapper, with propagated clocks.
+# The model is read as the level above reads it: the abstract, the late
+# model for max and the early one for min analysis, one instance in a
+# wrapper, with propagated clocks.
 if {$kind eq "model"} {
     foreach lef [read_list $library_dir/lef.txt] {
         read_lef $lef
     }
     read_lef $views/$design_name.lef
+    define_corners $corner
     sta::redirect_string_begin
-    read_liberty $views/${design_name}_$corner.lib
+    read_liberty -corner $corner -max $views/${design_name}_$corner.lib
+    read_liberty -corner $corner -min $views/${design_name}_${corner}_early.lib
     foreach line [split [sta::redirect_string_end] "\n"] {
         if {[regexp {^\[(WARNING|ERROR)} $line]} {
             record message $line
@@ -167,6 +170,12 @@ if {$kind eq "model"} {
     measure_inputs $inputs
     measure_outputs $outputs ""
     close $output
+
+    # Hold through the model
+    set port [get_ports rate_valid]
+    set_output_delay 0 -clock core_clk $port
+    set_load -pin_load [lindex $sample_loads 1] $port
+    report_checks -path_delay min -to $port -fields {slew cap} -digits 2
     puts "check_views: $step done"
     exit
 }
