@@ -16,7 +16,8 @@ View                       File (``build/samtsel_ccr/views``)     Make target
 =========================  =====================================  ===========================
 Layout                     ``samtsel_ccr.gds``                    ``make views``
 Abstract                   ``samtsel_ccr.lef``                    ``make views``
-Timing model, SS TT FF     ``samtsel_ccr_<corner>.lib``           ``make views``
+Timing model, late         ``samtsel_ccr_<corner>.lib``           ``make views``
+Timing model, early        ``samtsel_ccr_<corner>_early.lib``     ``make views``
 Netlist                    ``samtsel_ccr.v``                      ``make views``
 Parasitics, SS TT FF       ``samtsel_ccr_<corner>.spef``          ``make views``
 Constraints, by mode       ``samtsel_ccr_<mode>.sdc``             ``make views``
@@ -123,9 +124,35 @@ Rate output                           core_clk     590 ps       2.5 ns
 AHB-Lite slave                        fabric_clk   1.0 ns       2.5 ns
 ====================================  ===========  ===========  ===============
 
-The Liberty models hold the late arcs of every port. ``write_timing_model`` writes no early
-clock-to-output arc, so a hold check at the chip level on a path that starts at one of this
-block's outputs is optimistic. Such paths must be checked with the block's netlist and SPEF.
+Each corner (SS, TT and FF) has a late and an early Liberty model of the functional mode,
+which are read together, the late one for max and the early one for min analysis::
+
+    read_liberty -corner SS -max samtsel_ccr_SS.lib
+    read_liberty -corner SS -min samtsel_ccr_SS_early.lib
+
+The two models hold the same arcs. The late model gives the setup constraints and the latest
+clock-to-output delays, and the early model gives the hold constraints and the earliest
+clock-to-output delays, so hold at the chip level is checked through the models. Neither
+model carries port delays, port loads, drivers or derates, since the chip sets its own. The
+resets ``core_rst_n`` and ``fabric_rst_n`` have setup arcs alone, since the block has no hold
+or removal check on them.
+
+The read-back check times 31 sampled ports through the models in a wrapper and compares them
+with flat timing of the final layout at the same corner. The bounds and the largest
+differences (model less flat, run views-2) are given below.
+
+=========================  ======  ==============  ===========================
+Arc                        Model   Bound           Largest difference SS/TT/FF
+=========================  ======  ==============  ===========================
+Setup constraint           late    -1 to +1 ps     0.0 / 0.0 / 0.0 ps
+Clock to output            late    -8 to +1 ps     -5.4 / -4.3 / -4.2 ps
+Hold constraint            early   -1 to +1 ps     0.0 / 0.0 / 0.0 ps
+Clock to output            early   -8 to +1 ps     -5.4 / -4.3 / -4.2 ps
+=========================  ======  ==============  ===========================
+
+The models leave out the resistance of the output port net, so their clock-to-output delays
+are early by up to 5.4 ps at 23 fF (``rate_qp[8]`` at SS). A setup check through an output
+is optimistic by that amount, and a hold check is pessimistic by it.
 
 6. Resets
 =========

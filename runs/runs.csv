@@ -31,3 +31,4 @@ route-5t,uncommitted,detailed route,,,,,0,,,global-route database of signoff-4 w
 signoff-5,3667bd5,whole sign-off,26.1,0,2.0,0,0,7612.3,57329,clean build; 25 passed; electrical and clocks fail only on their pending rows; slew 309.9 ps SS; clock pin 34.4 ps TT; corridor 188.4 ps
 signoff-6,c100ef3,whole sign-off,26.1,0,2.0,0,0,7612.3,57329,clean build with signoff/pending empty: SIGNOFF PASS 27 passed; databases equal to signoff-5; every own check passes; hold target +3 ps missed at FF (+2.0)
 signoff-6r,c100ef3,release sign-off,26.1,0,2.0,0,0,7612.3,57329,signoff run --release on the signoff-6 layout: SIGNOFF PASS 28 passed; record 19 of 19 within 2%
+views-2,4c8fea8,hand-off views,26.1,0,2.0,,,,,signoff-6 layout; late and early Liberty per corner read with -max and -min; earliest clock to output within -5.4 ps of flat (was up to +457.2 ps at SS); 5 planted views each fail only their own comparison
