@@ -60,9 +60,7 @@ proc scan_loads {net} {
     return $found
 }
 
-# Nearest stitched member of a half to a point, as distance and course
-# position. The members are sorted by y, so the search walks out from the
-# point's row and stops where the rows alone lie further away.
+# Nearest stitched member of a half, as distance and course position
 proc nearest_member {members ys x y} {
     set count [llength $members]
     set start [lsearch -sorted -real -bisect $ys $y]
@@ -85,8 +83,7 @@ proc nearest_member {members ys x y} {
     return [list $best $position]
 }
 
-# Links across leaves, leaves split over halves and link length of a set
-# of chains, given as lists of flops and the lengths of their first halves
+# Links across leaves, split leaves and link length
 proc chain_figures {orders middles} {
     set across 0
     set wire 0
@@ -177,8 +174,7 @@ proc order_scan_chains {report_path} {
     # Halves, leaves and clocks
     # ------------------------------------------------------------------
 
-    # Each chain runs north through its first half and south through the
-    # second. A flop keeps its position along that course.
+    # Halves along the stitched course
     set half_of     [dict create]
     set position_of [dict create]
     set leaves      [dict create]
@@ -209,8 +205,7 @@ proc order_scan_chains {report_path} {
         dict set clock_of_leaf [[sta::sta_to_db_pin $pin] getNet] $clocks
     }
 
-    # A chain must hold flops of one clock, so leaves move only between
-    # chains of the same clock, west to east by the mean x of their flops
+    # Chains of each clock, west to east
     set chains_of_clock [dict create]
     foreach chain $chains {
         set clocks {}
@@ -243,9 +238,7 @@ proc order_scan_chains {report_path} {
     # Distances
     # ------------------------------------------------------------------
 
-    # Summed distance of a leaf's flops from the stitched members of each
-    # half on its own chains and their neighbours. A flop of the half
-    # itself counts nothing.
+    # Distance of each leaf from nearby halves
     set cost [dict create]
     dict for {leaf flops} $leaves {
         set near {}
@@ -275,8 +268,7 @@ proc order_scan_chains {report_path} {
     # Leaves to halves
     # ------------------------------------------------------------------
 
-    # Each leaf goes to the half that holds most of its flops, on a tie to
-    # the nearest of those halves
+    # Majority half of each leaf, nearest on a tie
     set half_of_leaf [dict create]
     set length [dict create]
     foreach chain $chains {
