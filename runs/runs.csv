@@ -31,3 +31,4 @@ route-5t,uncommitted,detailed route,,,,,0,,,global-route database of signoff-4 w
 signoff-5,3667bd5,whole sign-off,26.1,0,2.0,0,0,7612.3,57329,clean build; 25 passed; electrical and clocks fail only on their pending rows; slew 309.9 ps SS; clock pin 34.4 ps TT; corridor 188.4 ps
 signoff-6,c100ef3,whole sign-off,26.1,0,2.0,0,0,7612.3,57329,clean build with signoff/pending empty: SIGNOFF PASS 27 passed; databases equal to signoff-5; every own check passes; hold target +3 ps missed at FF (+2.0)
 signoff-6r,c100ef3,release sign-off,26.1,0,2.0,0,0,7612.3,57329,signoff run --release on the signoff-6 layout: SIGNOFF PASS 28 passed; record 19 of 19 within 2%
+scan-1,7697ed7,clock tree,4.8,0,4.6,,,,,4 threads; every leaf whole in one chain half: links across leaves 1310 (2102 at 46379df); hold buffers on scan links 477 (803); all hold buffers 6549 (6872); chains 802 to 814; scan shift of the 4_cts netlist passes
