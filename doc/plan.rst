@@ -310,6 +310,51 @@ event. Indirect QP-map reads are served between commands.
 crossings, which run on ``fabric_clk`` (2.5 ns). The two are asynchronous. In ``shift`` mode
 both run at 10 ns with ``scan_en`` and ``test_mode`` high.
 
+Port budgets count from the mean clock arrival of a clock's registers, and every input has a
+minimum delay of 0. A register that captures an input port therefore needs hold delay equal to
+its clock's lateness against the mean, plus the late and early derates on the whole tree,
+the hold uncertainty and its own hold time. The registers at the ports and the macros are
+clocked apart from the mean for that reason, as the table below gives. The offsets are late
+arrivals at the slow corner against the mean late arrival of all flops of the clock, on
+placement parasitics.
+
+=================================  ======  ============================================================
+Registers                          Aim     Reason
+=================================  ======  ============================================================
+Capture input ports only (early)   -50 ps  Hold at the input ports, paid from setup slack of 430 ps
+Launch output ports only (late)    +50 ps  Moves the mean later, paid from setup slack of 470 ps
+Everything else                    0       Balanced to the median leaf
+SRAM and register-file clocks      -50 ps  50 ps macro hold time, and the record loop starts at the read data
+=================================  ======  ============================================================
+
+The offsets are derived as follows, from the tree stage before any hold repair (runs cts-7
+and signoff-6). With the release 1.0 tree, a first-rank flop stood 2 ps after the mean at SS
+and 7 ps after it at FF, and its bus input missed hold by 34 ps at FF (median of the 1,088
+bits, 44 ps at worst) with 470 ps of setup slack at SS. Each picosecond that the register
+moves ahead of the mean at FF gains one picosecond of hold. Hold without a buffer, with the
+10 ps repair margin of the tree stage, thus needs the first rank about 37 ps ahead of the mean
+at FF. An offset that the tree builds from buffer stages keeps only 0.35 to 0.45 of its
+slow-corner size at FF, because the wires that it adds are as slow at FF as at SS. The FF
+figure would therefore need 80 ps or more at SS, while every port register must stand within
+the port-skew window (5% of the period, 58.8 ps) at every corner and the aim is 50 ps. The
+early class aims at -50 ps at SS and reaches about -33 ps (-14 ps at FF), since its leaves
+can move up by only one buffer stage. The input ports keep a smaller hold repair, about 2.5
+buffers a bus bit in place of 4.1. A register that launches to an output has over 470 ps of
+setup slack at SS and over 50 ps of hold slack at FF, so the late class aims at +50 ps and
+reaches about +28 ps. It moves the mean, which every port budget uses, a few picoseconds
+later and so adds to the early offset.
+
+The macros' input pins need 50 ps of hold and 50 ps of setup at every corner, with a 10%
+derate, and their inputs had over 300 ps of setup slack at SS. Their read data, 240 ps after
+the clock at SS, starts the record read-modify-write loop, which is the critical setup path.
+A macro clock 50 ps ahead of the flops moves 50 ps from the input side, which has slack to
+spare, to the read side, and the 30 ps that this is worth at FF covers most of the macro pins'
+hold need.
+
+The tree stage builds the early registers' leaves one buffer stage higher in the tree, adds
+buffers ahead of the late leaves, and picks each macro's clock source by its arrival. It then
+checks every port-register leaf against the port-skew window and stops if one is outside it.
+
 7.2 Resets
 ----------
 

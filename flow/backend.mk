@@ -41,7 +41,7 @@ $(DESIGN_DIR)/3_scan.odb: $(STAMP_DIR)/scan.stamp
 # Clock tree
 # ------------------------------------------------------------------
 
-cts_tree_INPUTS   := $(BACKEND_SETUP) flow/cts.tcl $(BACKEND_SDC) $(DESIGN_DIR)/3_scan.odb
+cts_tree_INPUTS   := $(BACKEND_SETUP) flow/cts.tcl flow/scan_order.tcl $(BACKEND_SDC) $(DESIGN_DIR)/3_scan.odb
 cts_tree_SETTINGS := $(BACKEND_THREADS)
 $(eval $(call stage,cts_tree))
 

@@ -424,6 +424,222 @@ for {set pass 0} {$pass < 4} {incr pass} {
 puts "cts: $removed latency buffers taken out above late clock gates, $raised gates clocked one level up"
 
 # ------------------------------------------------------------------
+# Port register branches
+# ------------------------------------------------------------------
+
+# Input delays count from the mean clock arrival with a minimum of 0, so a
+# first-rank flop clocked after the mean needs hold buffers on every bus
+# bit. Leaves whose flops all capture input ports are therefore clocked
+# early, and leaves whose flops all launch output ports late, both within
+# the port-skew window. The offsets are late arrivals at the slow corner
+# against the mean of all flops of the clock. They are derived in the
+# specification, section 7.1.
+set port_offsets [dict create early -50 late 50]
+
+# Flops whose D input a data input port reaches, and flops that launch a
+# path to an output port. Clock, reset and test inputs are left out.
+set input_flops  [dict create]
+set output_flops [dict create]
+set static_inputs {core_clk fabric_clk core_rst_n fabric_rst_n scan_en test_mode}
+foreach port [all_inputs] {
+    if {[get_name $port] in $static_inputs} {
+        continue
+    }
+    foreach pin [get_fanout -from $port -endpoints_only -flat] {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm ne "NULL" && [[$iterm getMTerm] getName] eq "D"} {
+            dict set input_flops [[$iterm getInst] getName] 1
+        }
+    }
+}
+foreach port [all_outputs] {
+    foreach pin [get_fanin -to $port -startpoints_only -flat] {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm ne "NULL" && [is_flop [[$iterm getInst] getMaster]] && [[$iterm getMTerm] getName] eq "CLK"} {
+            dict set output_flops [[$iterm getInst] getName] 1
+        }
+    }
+}
+
+# A leaf is early when every flop on it captures an input port and none
+# launches to an output, late in the opposite case
+proc leaf_class {net} {
+    set kinds {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || ![is_flop [[$iterm getInst] getMaster]]} {
+            continue
+        }
+        set name [[$iterm getInst] getName]
+        set input  [dict exists $::input_flops $name]
+        set output [dict exists $::output_flops $name]
+        lappend kinds [expr {$input && !$output ? "early" : (!$input && $output ? "late" : "none")}]
+    }
+    set kinds [lsort -unique $kinds]
+    return [expr {[llength $kinds] == 1 ? [lindex $kinds 0] : "none"}]
+}
+
+# Root of the tree above a net: the first net up the tree whose driver is
+# not a buffer, a clock port's net or a clock gate's output
+proc tree_root {net} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set driver [driver_of $net]
+        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            break
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return $net
+}
+
+# Buffers below a net down to the clock gates, without the builder's dummy
+# loads and without the buffers beside the clock ports
+proc tree_buffers_below {net} {
+    set buffers {}
+    set queue [list $net]
+    while {[llength $queue]} {
+        set queue [lassign $queue current]
+        foreach iterm [$current getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {![string match BUF* [[$inst getMaster] getName]] || [is_dummy $inst]} {
+                continue
+            }
+            if {![llength [$current getBTerms]]} {
+                lappend buffers $inst
+            }
+            lappend queue [[$inst findITerm Y] getNet]
+        }
+    }
+    return $buffers
+}
+
+# Only a net that drives flops and dummy loads alone may move, since a net
+# that carries the clock on could be fed from its own subtree
+proc drives_flops_only {net} {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {![is_flop [$inst getMaster]] && ![is_dummy $inst]} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# A tree buffer left without loads goes, and so do the buffers above it
+# that this leaves without loads
+proc remove_unloaded_buffers {net} {
+    while {$net ne "NULL" && ![llength [$net getBTerms]]} {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                return
+            }
+        }
+        set driver [driver_of $net]
+        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            return
+        }
+        set inst [$driver getInst]
+        set upper [[$inst findITerm A] getNet]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        set net $upper
+    }
+}
+
+# Mean arrival of all flops of each clock, from the leaf arrivals
+proc flop_mean_arrivals {{arrivals ""}} {
+    if {$arrivals eq ""} {
+        set arrivals [leaf_arrivals]
+    }
+    set found [dict create]
+    dict for {clock leaves} $arrivals {
+        set values {}
+        dict for {leaf arrival} $leaves {
+            set flops 0
+            foreach iterm [$leaf getITerms] {
+                if {[$iterm isInputSignal] && [is_flop [[$iterm getInst] getMaster]]} {
+                    incr flops
+                }
+            }
+            lappend values {*}[lrepeat $flops $arrival]
+        }
+        dict set found $clock [mean $values]
+    }
+    return $found
+}
+
+# The flops of an early leaf of the free-running tree move one level up,
+# onto new leaf buffers fed from the net above their old parent, which
+# skips one buffer stage of about 30 ps at the slow corner. A trial that
+# fed the old leaf buffers from that net instead overloaded it and gained
+# only a third of that.
+set groups [dict create]
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || ![drives_flops_only $net] || [leaf_class $net] ne "early"} {
+        continue
+    }
+    set leaf_driver [driver_of $net]
+    if {$leaf_driver eq "NULL" || ![string match BUF* [[[$leaf_driver getInst] getMaster] getName]]} {
+        continue
+    }
+    set feed [[[$leaf_driver getInst] findITerm A] getNet]
+    set parent_driver [driver_of $feed]
+    if {$parent_driver eq "NULL" || ![string match BUF* [[[$parent_driver getInst] getMaster] getName]]} {
+        continue
+    }
+    set upper [[[$parent_driver getInst] findITerm A] getNet]
+    if {[llength [$upper getBTerms]] || ![llength [[tree_root $upper] getBTerms]]} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [is_flop [[$iterm getInst] getMaster]]} {
+            lassign [pin_point $iterm] x y
+            dict lappend groups $feed [list $x $y $iterm]
+        }
+    }
+}
+
+# The flops of each group go to new leaves of at most 16 flops, taken in
+# order along the longer side of the group
+set branches 0
+set moved_flops 0
+dict for {feed sinks} $groups {
+    set upper [[[[driver_of $feed] getInst] findITerm A] getNet]
+    set xs [lmap sink $sinks {lindex $sink 0}]
+    set ys [lmap sink $sinks {lindex $sink 1}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] > [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set sorted [lsort -integer -index $axis $sinks]
+    set count [expr {([llength $sorted] + 15) / 16}]
+    set size  [expr {([llength $sorted] + $count - 1) / $count}]
+    for {set first 0} {$first < [llength $sorted]} {incr first $size} {
+        set chunk [lrange $sorted $first [expr {$first + $size - 1}]]
+        set branch [odb::dbInst_create $block [$db findMaster BUFx8_ASAP7_75t_L] clkbuf_port_early_$branches]
+        set branch_net [odb::dbNet_create $block clknet_port_early_$branches]
+        $branch_net setSigType CLOCK
+        [$branch findITerm A] connect $upper
+        [$branch findITerm Y] connect $branch_net
+        $branch setLocation [expr {round([mean [lmap sink $chunk {lindex $sink 0}]])}] \
+            [expr {round([mean [lmap sink $chunk {lindex $sink 1}]])}]
+        $branch setPlacementStatus PLACED
+        foreach sink $chunk {
+            set iterm [lindex $sink 2]
+            set old [$iterm getNet]
+            $iterm disconnect
+            $iterm connect $branch_net
+            remove_unloaded_buffers $old
+            incr moved_flops
+        }
+        incr branches
+    }
+}
+puts "cts: $moved_flops flops of early port-register leaves moved to $branches leaves one level up"
+
+# ------------------------------------------------------------------
 # Leaf balance
 # ------------------------------------------------------------------
 
@@ -433,12 +649,21 @@ puts "cts: $removed latency buffers taken out above late clock gates, $raised ga
 # buffer of its driver's size in front of its flops, two if it is more than
 # 45 ps ahead. On a tree net that also drives buffers of the next level,
 # the buffers go in front of its flops alone, since a buffer in front of
-# the whole net would delay the leaves below it as well.
+# the whole net would delay the leaves below it as well. Port-register
+# leaves aim at the mean of the flops plus their class offset instead, and
+# a late one may get a third buffer.
 set added 0
-dict for {clock leaves} [leaf_arrivals] {
+set arrivals [leaf_arrivals]
+set flop_means [flop_mean_arrivals $arrivals]
+dict for {clock leaves} $arrivals {
     set sorted [lsort -real [dict values $leaves]]
-    set target [lindex $sorted [expr {[llength $sorted] / 2}]]
+    set median [lindex $sorted [expr {[llength $sorted] / 2}]]
     dict for {leaf arrival} $leaves {
+        set class [leaf_class $leaf]
+        set target $median
+        if {$class ne "none"} {
+            set target [expr {[dict get $flop_means $clock] + [dict get $port_offsets $class]}]
+        }
         set ahead [expr {$target - $arrival}]
         if {$ahead < 15} {
             continue
@@ -464,7 +689,7 @@ dict for {clock leaves} [leaf_arrivals] {
                 incr inner
             }
         }
-        for {set stage 0} {$stage < ($ahead > 45 ? 2 : 1)} {incr stage} {
+        for {set stage 0} {$stage < ($ahead > 75 ? 3 : ($ahead > 45 ? 2 : 1))} {incr stage} {
             if {$inner} {
                 insert_buffer -load_pins $flop_pins -buffer_cell $master -location $location \
                     -buffer_name clkbuf_balance_$added -net_name clknet_balance_$added
@@ -480,6 +705,7 @@ dict for {clock leaves} [leaf_arrivals] {
     }
 }
 set arrivals [leaf_arrivals]
+set flop_mean [flop_mean_arrivals $arrivals]
 puts "cts: $added leaf buffers added"
 dict for {clock leaves} $arrivals {
     set sorted [lsort -real [dict values $leaves]]
@@ -491,77 +717,49 @@ dict for {clock leaves} $arrivals {
 # Macro clocks on the register tree
 # ------------------------------------------------------------------
 
-# Leaf buffers reached from a clock net through the tree: buffers that
-# drive flops and nothing else
-proc tree_leaves {net} {
-    set leaves {}
-    set queue [list $net]
-    while {[llength $queue]} {
-        set queue [lassign $queue current]
-        foreach iterm [$current getITerms] {
-            if {![$iterm isInputSignal]} {
-                continue
-            }
-            set inst [$iterm getInst]
-            if {![string match BUF* [[$inst getMaster] getName]]} {
-                continue
-            }
-            set next [[$inst findITerm Y] getNet]
-            if {$next eq "NULL"} {
-                continue
-            }
-            set flops 0
-            set others 0
-            foreach load [$next getITerms] {
-                if {![$load isInputSignal]} {
-                    continue
-                }
-                if {[regexp {^(SDF|DFF)} [[[$load getInst] getMaster] getName]]} {
-                    incr flops
-                } else {
-                    incr others
-                }
-            }
-            if {$flops && !$others} {
-                lappend leaves $inst
-            }
-            lappend queue $next
+# Each macro clock pin gets its own buffer beside the pin, driven from the
+# input of a tree buffer within 40 um, so that the new buffer arrives with
+# that one. The macros' input pins need 50 ps of hold and their read data
+# starts the record loop, which is the critical setup path, while their
+# inputs have over 300 ps of setup slack. The macro clocks therefore aim
+# 50 ps ahead of the flops' mean at the slow corner (specification,
+# section 7.1). Of the buffers in reach, the one whose output is nearest
+# that target is taken.
+set macro_offset -50
+set reach [expr {40 * $dbu}]
+
+# The buffer in reach whose output, moved by the bias, is nearest the
+# target. Returns the buffer and its output arrival.
+proc macro_source {iterm net target bias} {
+    lassign [pin_point $iterm] x y
+    set candidates {}
+    foreach leaf [tree_buffers_below $net] {
+        if {[string match clkbuf_macro_* [$leaf getName]]} {
+            continue
         }
+        lassign [$leaf getLocation] lx ly
+        set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+        set arrival [get_property [get_pins [$leaf getName]/Y] arrival_max_rise]
+        lappend candidates [list $distance [expr {abs($arrival + $bias - $target)}] $leaf $arrival]
     }
-    return $leaves
+    if {![llength $candidates]} {
+        error "cts: no buffer on the tree of [[$iterm getInst] getName]"
+    }
+    set candidates [lsort -real -index 0 $candidates]
+    set near [lmap candidate $candidates {
+        if {[lindex $candidate 0] > $::reach && $candidate ne [lindex $candidates 0]} continue
+        set candidate
+    }]
+    return [lrange [lindex [lsort -real -index 1 $near] 0] 2 3]
 }
 
-# Mean arrival of the flop clock pins of each clock, leaves weighted alike
-set flop_mean [dict map {clock leaves} $arrivals {
-    mean [dict values $leaves]
-}]
-
-# Each macro clock pin gets its own buffer beside the pin, driven from the
-# input of a leaf buffer within 40 um, so the macro stands at the level of
-# the flops. Of those leaves, the one whose output is nearest the flops'
-# mean arrival is taken.
-set reach [expr {40 * $dbu}]
+set macro_buffers {}
 foreach entry $macro_clocks {
     lassign $entry iterm net clock
     lassign [pin_point $iterm] x y
     set macro_name [plain_name [$iterm getInst]]/[[$iterm getMTerm] getName]
-
-    set candidates {}
-    foreach leaf [tree_leaves $net] {
-        lassign [$leaf getLocation] lx ly
-        set distance [expr {abs($lx - $x) + abs($ly - $y)}]
-        set offset [expr {abs([get_property [get_pins [$leaf getName]/Y] arrival_max_rise] - [dict get $flop_mean $clock])}]
-        lappend candidates [list $distance $offset $leaf]
-    }
-    if {![llength $candidates]} {
-        error "cts: no leaf buffer on the tree of $macro_name"
-    }
-    set candidates [lsort -real -index 0 $candidates]
-    set near [lmap candidate $candidates {
-        if {[lindex $candidate 0] > $reach && $candidate ne [lindex $candidates 0]} continue
-        set candidate
-    }]
-    lassign [lindex [lsort -real -index 1 $near] 0] distance offset leaf
+    set target [expr {[dict get $flop_mean $clock] + $macro_offset}]
+    lassign [macro_source $iterm $net $target 0] leaf estimate
 
     set name [string map {/ _ . _} $macro_name]
     set buffer [odb::dbInst_create $block [$db findMaster BUFx12f_ASAP7_75t_L] clkbuf_macro_$name]
@@ -572,8 +770,71 @@ foreach entry $macro_clocks {
     $iterm connect $clock_net
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
-    puts [format "cts: %s from the input of %s, %.1f um away, %.1f ps from the flops' mean" \
-              $macro_name [plain_name $leaf] [expr {$distance / double($dbu)}] $offset]
+    lappend macro_buffers [list $entry $buffer $estimate]
+}
+
+# The new buffer's wire and load make it later than the buffer it copies,
+# by up to 45 ps in a trial. Each macro more than 8 ps off its target
+# therefore picks its source once more, with its own measured difference
+# as the bias.
+estimate_parasitics -placement
+set corrections {}
+foreach item $macro_buffers {
+    lassign $item entry buffer estimate
+    lassign $entry iterm net clock
+    set pin [get_pins [plain_name [$iterm getInst]]/[[$iterm getMTerm] getName]]
+    set target [expr {[dict get $flop_mean $clock] + $macro_offset}]
+    set bias [expr {[get_property $pin arrival_max_rise] - $estimate}]
+    if {abs($estimate + $bias - $target) > 8} {
+        lappend corrections [list $iterm $net $buffer $target $bias]
+    }
+}
+foreach item $corrections {
+    lassign $item iterm net buffer target bias
+    lassign [macro_source $iterm $net $target $bias] leaf estimate
+    set source [[$leaf findITerm A] getNet]
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $source
+}
+puts "cts: [llength $macro_buffers] macro clock buffers, [llength $corrections] moved to another source"
+
+# ------------------------------------------------------------------
+# Arrivals of the port registers and macros
+# ------------------------------------------------------------------
+
+# Every port-register leaf must stand within the port-skew window of the
+# flops' mean at the slow corner (5% of the period, 58.8 ps), and the
+# early and late classes must sit on their side of the mean.
+set arrivals [leaf_arrivals]
+set flop_mean [flop_mean_arrivals $arrivals]
+set outside 0
+dict for {clock leaves} $arrivals {
+    set offsets [dict create early {} late {} none {}]
+    dict for {leaf arrival} $leaves {
+        set class [leaf_class $leaf]
+        set offset [expr {$arrival - [dict get $flop_mean $clock]}]
+        dict lappend offsets $class $offset
+        if {$class ne "none" && abs($offset) > 58.8} {
+            puts [format "cts: %s leaf %s at %+.1f ps, outside the port-skew window" $class [$leaf getName] $offset]
+            incr outside
+        }
+    }
+    dict for {class values} $offsets {
+        if {[llength $values]} {
+            set sorted [lsort -real $values]
+            puts [format "cts: %s %-5s leaves %4d, %+.1f to %+.1f ps from the flops' mean, mean %+.1f ps" \
+                      $clock $class [llength $sorted] [lindex $sorted 0] [lindex $sorted end] [mean $sorted]]
+        }
+    }
+}
+foreach entry $macro_clocks {
+    lassign $entry iterm net clock
+    set pin [get_pins [plain_name [$iterm getInst]]/[[$iterm getMTerm] getName]]
+    puts [format "cts: macro %s at %+.1f ps from the flops' mean" [get_full_name $pin] \
+              [expr {[get_property $pin arrival_max_rise] - [dict get $flop_mean $clock]}]]
+}
+if {$outside} {
+    error "cts: $outside port-register leaves outside the port-skew window"
 }
 
 source flow/scan_order.tcl

@@ -10,7 +10,7 @@
 
 # Each buffer is given to the stage whose checkpoint first holds it
 HOLD_ODB    ?= $(DESIGN_DIR)/6_final.odb
-HOLD_STAGES := cts_repair:$(DESIGN_DIR)/4_2_cts.odb cts_shift:$(DESIGN_DIR)/4_cts.odb \
+HOLD_STAGES ?= cts_repair:$(DESIGN_DIR)/4_2_cts.odb cts_shift:$(DESIGN_DIR)/4_cts.odb \
                global_route:$(DESIGN_DIR)/5_grt.odb
 HOLD_REPORT := $(REPORT_DIR)/hold_$(basename $(notdir $(HOLD_ODB))).txt
 
