@@ -33,3 +33,4 @@ signoff-6,c100ef3,whole sign-off,26.1,0,2.0,0,0,7612.3,57329,clean build with si
 signoff-6r,c100ef3,release sign-off,26.1,0,2.0,0,0,7612.3,57329,signoff run --release on the signoff-6 layout: SIGNOFF PASS 28 passed; record 19 of 19 within 2%
 views-2,4c8fea8,hand-off views,26.1,0,2.0,,,,,signoff-6 layout; late and early Liberty per corner read with -max and -min; earliest clock to output within -5.4 ps of flat (was up to +457.2 ps at SS); 5 planted views each fail only their own comparison
 scan-1,7697ed7,clock tree,4.8,0,4.6,,,,,4 threads; every leaf whole in one chain half: links across leaves 1310 (2102 at 46379df); hold buffers on scan links 477 (803); all hold buffers 6549 (6872); chains 802 to 814; scan shift of the 4_cts netlist passes
+cts-7,0728864,global route,0.6,0,10.0,0,,,,release 1.0 scan database; early leaves one stage up, late leaves +50 ps aim, macro clocks 41 to 77 ps ahead; hold buffers 3406 at the tree (6867) and 3791 at global route; first rank -32.6 ps at SS and -14.2 ps at FF from the mean
