@@ -32,3 +32,4 @@ signoff-5,3667bd5,whole sign-off,26.1,0,2.0,0,0,7612.3,57329,clean build; 25 pas
 signoff-6,c100ef3,whole sign-off,26.1,0,2.0,0,0,7612.3,57329,clean build with signoff/pending empty: SIGNOFF PASS 27 passed; databases equal to signoff-5; every own check passes; hold target +3 ps missed at FF (+2.0)
 signoff-6r,c100ef3,release sign-off,26.1,0,2.0,0,0,7612.3,57329,signoff run --release on the signoff-6 layout: SIGNOFF PASS 28 passed; record 19 of 19 within 2%
 views-2,4c8fea8,hand-off views,26.1,0,2.0,,,,,signoff-6 layout; late and early Liberty per corner read with -max and -min; earliest clock to output within -5.4 ps of flat (was up to +457.2 ps at SS); 5 planted views each fail only their own comparison
+holdloss-1,13221c6,hold loss,,,2.0,,,,,signoff-6 layout; hold loss against sign-off at FF func p99 9.0 ps and worst 20.2 ps from global route and 0.0 ps from the ECO view; 18 ps at global route and 3 ps in the ECO proposed
