@@ -87,6 +87,7 @@ SIGNOFF_RECORD ?=
 signoff-run:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(NUM_THREADS) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/$(DESIGN)
 
-own-signoff: fourstate fourstate-netlist fourstate-final scanshift audit check-floorplan clock-report hold-report corridor-report
+own-signoff: fourstate fourstate-netlist fourstate-final scanshift audit check-floorplan clock-report hold-report corridor-report \
+             hold-loss
 
 signoff: finish views power-sources signoff-run own-signoff

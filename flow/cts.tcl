@@ -604,8 +604,9 @@ foreach net [$block getNets] {
     }
 }
 
-# The flops of each group go to new leaves of at most 16 flops, taken in
-# order along the longer side of the group
+# The flops of each group go to new leaves of at most 16 flops and 20 um,
+# taken in order along the longer side of the group, like the leaves that
+# the split above leaves
 set branches 0
 set moved_flops 0
 dict for {feed sinks} $groups {
@@ -616,8 +617,17 @@ dict for {feed sinks} $groups {
     set sorted [lsort -integer -index $axis $sinks]
     set count [expr {([llength $sorted] + 15) / 16}]
     set size  [expr {([llength $sorted] + $count - 1) / $count}]
-    for {set first 0} {$first < [llength $sorted]} {incr first $size} {
-        set chunk [lrange $sorted $first [expr {$first + $size - 1}]]
+    set chunks {}
+    set chunk {}
+    foreach sink $sorted {
+        if {[llength $chunk] == $size || ([llength $chunk] && [lindex $sink $axis] - [lindex $chunk 0 $axis] > 20 * $dbu)} {
+            lappend chunks $chunk
+            set chunk {}
+        }
+        lappend chunk $sink
+    }
+    lappend chunks $chunk
+    foreach chunk $chunks {
         set branch [odb::dbInst_create $block [$db findMaster BUFx8_ASAP7_75t_L] clkbuf_port_early_$branches]
         set branch_net [odb::dbNet_create $block clknet_port_early_$branches]
         $branch_net setSigType CLOCK

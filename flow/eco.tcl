@@ -220,11 +220,13 @@ if {$step eq "shift"} {
 # Hold margin
 # ------------------------------------------------------------------
 
-# A path with less than 5 ps of hold slack is slowed by swapping its LVT
+# A path with less than 3 ps of hold slack is slowed by swapping its LVT
 # cells to their RVT twins, where the cell keeps more than 30 ps of setup
-# slack. The twins share one layout, so no wire changes. It runs in the
-# functional mode only, in the func step and again in the fresh session
-# of the check step, since the setup slack that guards it is that mode's.
+# slack. The extraction here equals sign-off's (run holdloss-1), so the
+# threshold is the +3 ps aimed at in sign-off. The twins share one layout,
+# so no wire changes. It runs in the functional mode only, in the func step
+# and again in the fresh session of the check step, since the setup slack
+# that guards it is that mode's.
 proc slower_twin {inst} {
     if {[$inst isDoNotTouch] || [on_clock_tree $inst] || ![regsub {_ASAP7_75t_L$} [[$inst getMaster] getName] {_ASAP7_75t_R} twin]} {
         return "NULL"
@@ -246,7 +248,7 @@ proc setup_slack_of {inst} {
 set slowed 0
 for {set round 1} {$round <= 10 && $mode eq "func"} {incr round} {
     set count 0
-    dict for {name inst} [path_cells min 5] {
+    dict for {name inst} [path_cells min 3] {
         set twin [slower_twin $inst]
         if {$twin eq "NULL" || [setup_slack_of $inst] <= 30} {
             continue

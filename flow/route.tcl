@@ -103,9 +103,15 @@ repair_design -slew_margin 20 -cap_margin 20
 unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
 lock_edge_cells 1
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 1000
+
+# The hold margin is the +3 ps aimed at in sign-off plus the 15 ps that
+# detailed routing took from 99.9% of the hold endpoints at FF in run
+# holdloss-1. Global routes carry more wire capacitance than extraction,
+# so a short hold path reads slower here than in sign-off.
+set hold_margin 18
 lock_edge_cells 0
 lock_corridor_nets 0
-repair_timing -hold -hold_margin 10 -setup_margin 0 -max_buffer_percent 30
+repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -max_buffer_percent 30
 lock_corridor_nets 1
 lock_edge_cells 1
 puts "route: repair at global route added [expr {[llength [$block getInsts]] - $cells_before}] cells"
@@ -120,7 +126,7 @@ global_route -start_incremental
 set cells_before [llength [$block getInsts]]
 lock_edge_cells 0
 lock_corridor_nets 0
-repair_timing -hold -hold_margin 10 -setup_margin 0
+repair_timing -hold -hold_margin $hold_margin -setup_margin 0
 lock_corridor_nets 1
 lock_edge_cells 1
 puts "route: hold repair on the new routes added [expr {[llength [$block getInsts]] - $cells_before}] buffers"
