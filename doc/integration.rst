@@ -8,8 +8,8 @@ Samtsel-CCR integration notes
 ``samtsel_ccr`` is one hardened block of the NIC's transmit path, with ten SRAM macros
 inside, in ASAP7 on the restricted libraries. It is delivered as the views below, all built
 from the routed database by this repository. The interface specification defines the ports,
-registers and reset behaviour. Figures in this document come from run signoff-6 (commit
-c100ef3), the signed-off build, unless a table names another run.
+registers and reset behaviour. Figures in this document come from run signoff-7 (commit
+423e722), the signed-off build of release 1.1, unless a table names another run.
 
 =========================  =====================================  ===========================
 View                       File (``build/samtsel_ccr/views``)     Make target
@@ -72,8 +72,8 @@ the analysis again with its own sources.
 =====================  ==================
 Figure                 Value
 =====================  ==================
-Worst drop on VDD      2.70% (18.9 mV), at the event buffer
-Worst drop on VSS      2.83% (19.8 mV), by the south-west corner
+Worst drop on VDD      2.68% (18.8 mV), at the event buffer
+Worst drop on VSS      2.66% (18.7 mV), by the south-west corner
 =====================  ==================
 
 4. Clocks
@@ -90,17 +90,27 @@ path from that mean, are given below for the functional mode.
 Clock             Corner  Mean arrival    Port registers, farthest from
                           at registers    the mean
 ================  ======  ==============  ==============================
-``core_clk``      SS      381.9 ps        22.0 ps (2,981 registers)
-``core_clk``      TT      282.9 ps        14.1 ps
-``core_clk``      FF      227.6 ps        13.7 ps
-``fabric_clk``    SS      258.3 ps        44.0 ps (364 registers)
-``fabric_clk``    TT      188.8 ps        31.7 ps
-``fabric_clk``    FF      150.3 ps        24.7 ps
+``core_clk``      SS      382.9 ps        47.2 ps (2,982 registers)
+``core_clk``      TT      283.5 ps        35.9 ps
+``core_clk``      FF      228.0 ps        32.5 ps
+``fabric_clk``    SS      258.3 ps        44.1 ps (364 registers)
+``fabric_clk``    TT      188.7 ps        31.7 ps
+``fabric_clk``    FF      150.2 ps        24.8 ps
 ================  ======  ==============  ==============================
 
 The sign-off limit of that distance is 58.8 ps for ``core_clk`` and 125 ps for ``fabric_clk``
-(5% of the period). The SRAM clock pins stand 11 to 56 ps after the registers' mean at SS,
-the latest being records bank 1.
+(5% of the period). The registers at the ports and the SRAM clocks stand apart from the mean
+on purpose, to trade setup slack for hold (specification, section 7.1). The clock report of
+the final layout (``make clock-report``) gives the spread of each group, as below.
+
+========================================  ==================  ==================
+Registers                                 SS                  FF
+========================================  ==================  ==================
+First pass-through rank (1,088)           -47.2 to -7.4 ps    -23.5 to +3.0 ps
+Second pass-through rank (1,088)          +18.2 to +40.0 ps   +15.6 to +32.5 ps
+Other port registers of ``core_clk``      -30.8 to +20.2 ps   -13.9 to +16.7 ps
+SRAM and register-file clock pins         -71.3 to -32.6 ps   -44.8 to -15.3 ps
+========================================  ==================  ==================
 
 The clocked registers are balanced only inside the block. Each clock port is assumed to be
 driven like every other input, by a ``BUFx2_ASAP7_75t_R``, and each output to drive 5 fF.
@@ -181,12 +191,12 @@ The chains are listed below.
 =======  ============  ===========
 Chain    Clock         Flops
 =======  ============  ===========
-0 to 7   core_clk      809 or 810
+0 to 7   core_clk      807 to 813
 8        fabric_clk    802
 =======  ============  ===========
 
 A shift of every chain through the final netlist (``make scanshift``) found no mismatch in
-2,478 shift cycles.
+2,487 shift cycles.
 
 8. Power
 ========
@@ -198,9 +208,9 @@ estimate.
 ================================  ==========
 Figure                            Value
 ================================  ==========
-Total                             62.8 mW
+Total                             62.3 mW
 Macros (stated)                   39.7 mW
-Clock network                     6.3 mW
+Clock network                     6.1 mW
 Leakage                           1.3 mW
 ================================  ==========
 
@@ -212,9 +222,7 @@ corner and every timing figure that rests on a macro is an estimate. The macro p
 drop analysis use the stated macro power (1.5 mW for a 256x128 macro, 0.8 mW for a smaller
 one).
 
-The block is signed off: run signoff-6 ended SIGNOFF PASS with ``signoff/pending`` empty.
-Two margins stand below the project's own targets, though inside the sign-off limits. The
-worst hold slack is +2.0 ps at FF (target +3 ps), on the path from ``scan_in[1]`` to the
-scan input of a first-rank flop, so a chip that drives ``scan_in`` faster than a
-``BUFx2_ASAP7_75t_R`` should check that path. The worst signal slew is 309.9 ps at SS
-(limit 320 ps), on the net from the ``scan_out[7]`` gate to its port buffer.
+The block is signed off: run signoff-7 ended SIGNOFF PASS with ``signoff/pending`` empty.
+The worst hold slack is +4.4 ps at FF, on a scan link in the engine, and the worst setup
+slack +17.8 ps at SS, on the path from ``rate_ready`` into the beat buffer of the rate
+output. The worst signal slew is 306.8 ps at SS (limit 320 ps).
