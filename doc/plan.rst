@@ -420,7 +420,10 @@ Every flop is a scan flop except the synchronizer stages in ``ccr_sync`` and
 chains, eight on ``core_clk`` and one on ``fabric_clk``, so no chain changes clock, balanced
 within 10%. The pass-through flops are on chains 0 to 7 like the rest and are not gated. The
 scan ports stand in the RTL from the start, with ``scan_out`` tied low until the chains are
-stitched in the layout.
+stitched in the layout. The chains are stitched by location after placement and ordered again
+once the clock tree is built, so that every clock leaf lies whole in one chain half. A link
+between two flops of one leaf sees no skew, so only the links between leaves can need hold
+delay. Whole leaves move between chains of one clock to keep the balance.
 
 8. Unit interfaces
 ==================
