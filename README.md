@@ -52,10 +52,10 @@ commit 423e722, with `signoff/pending` empty. It ended **SIGNOFF PASS** with 27 
 passed, and every own check of the make passed. `signoff run --release` on the same layout
 ended SIGNOFF PASS with 28 checks passed, the recorded figures among them (signoff-7r). The
 design is one level with no hardened block, so the run's timing is its flat timing. A second
-clean build of the same commit (signoff-7b) gave
-the same databases. The RTL, the testbench, the port budgets and their minimum delays are
-those of release 1.0. Only the clock tree, the scan order, the hold repair and the views
-changed:
+clean build of the same commit (signoff-7b) gave the same databases. The commits after
+423e722 change only records and documents, so `make signoff` on them rebuilds the same
+layout. The RTL, the testbench, the port budgets and their minimum delays are those of
+release 1.0. Only the clock tree, the scan order, the hold repair and the views changed:
 
 - The tree stage clocks the first pass-through rank and every other register that only
   captures input ports early, one buffer stage higher in the tree, and the registers that
