@@ -55,6 +55,55 @@ if {[regexp {\[WARNING STA-} [utl::teeStringEnd]]} {
 collect_held_objects
 
 # ------------------------------------------------------------------
+# Hold repair by class
+# ------------------------------------------------------------------
+
+# Nets on the paths from the data inputs to the D pins that they reach,
+# back through buffers to the port
+proc port_capture_nets {} {
+    set static_inputs {core_clk fabric_clk core_rst_n fabric_rst_n scan_en test_mode}
+    set nets [dict create]
+    foreach port [all_inputs] {
+        if {[get_name $port] in $static_inputs} {
+            continue
+        }
+        foreach pin [get_fanout -from $port -endpoints_only -flat] {
+            set iterm [sta::sta_to_db_pin $pin]
+            if {$iterm eq "NULL" || [[$iterm getMTerm] getName] ne "D"} {
+                continue
+            }
+            set net [$iterm getNet]
+            for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+                dict set nets [$net getName] $net
+                set driver [driver_of $net]
+                if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+                    break
+                }
+                set net [[[$driver getInst] findITerm A] getNet]
+            }
+        }
+    }
+    return [dict values $nets]
+}
+
+# Every endpoint is repaired to the input paths' margin first. The nets
+# into the input registers are then held, and the rest is repaired to the
+# full margin.
+proc repair_hold_by_class {port_margin margin args} {
+    repair_timing -hold -hold_margin $port_margin -setup_margin 0 {*}$args
+    set held [port_capture_nets]
+    set before [lmap net $held {$net isDoNotTouch}]
+    foreach net $held {
+        $net setDoNotTouch 1
+    }
+    repair_timing -hold -hold_margin $margin -setup_margin 0 {*}$args
+    foreach net $held value $before {
+        $net setDoNotTouch $value
+    }
+    puts "route: [llength $held] nets into input registers held at the full hold margin"
+}
+
+# ------------------------------------------------------------------
 # Layers
 # ------------------------------------------------------------------
 
@@ -107,11 +156,14 @@ repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 1000
 # The hold margin is the +3 ps aimed at in sign-off plus the 15 ps that
 # detailed routing took from 99.9% of the hold endpoints at FF in run
 # holdloss-1. Global routes carry more wire capacitance than extraction,
-# so a short hold path reads slower here than in sign-off.
-set hold_margin 18
+# so a short hold path reads slower here than in sign-off. The paths from
+# the data inputs to their capture registers lost at most 0.4 ps in run
+# signoff-7, so they are repaired to +4 ps only.
+set hold_margin      18
+set port_hold_margin 4
 lock_edge_cells 0
 lock_corridor_nets 0
-repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -max_buffer_percent 30
+repair_hold_by_class $port_hold_margin $hold_margin -max_buffer_percent 30
 lock_corridor_nets 1
 lock_edge_cells 1
 puts "route: repair at global route added [expr {[llength [$block getInsts]] - $cells_before}] cells"
@@ -126,7 +178,7 @@ global_route -start_incremental
 set cells_before [llength [$block getInsts]]
 lock_edge_cells 0
 lock_corridor_nets 0
-repair_timing -hold -hold_margin $hold_margin -setup_margin 0
+repair_hold_by_class $port_hold_margin $hold_margin
 lock_corridor_nets 1
 lock_edge_cells 1
 puts "route: hold repair on the new routes added [expr {[llength [$block getInsts]] - $cells_before}] buffers"
