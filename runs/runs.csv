@@ -38,3 +38,4 @@ holdloss-1,13221c6,hold loss,,,2.0,,,,,signoff-6 layout; hold loss against sign-
 signoff-7,423e722,whole sign-off,17.8,0,4.4,0,0,7439.3,55033,release 1.1 clean build with signoff/pending empty: SIGNOFF PASS 27 passed; every own check passes; hold buffers 5432 (7695); port skew 47.2 ps SS; corridor 231.7 ps; 62.3 mW
 signoff-7b,423e722,finish,17.8,0,4.4,0,0,,,second clean build of the same commit to the GDS: every checkpoint to 6_final.odb and 6_final.def equal to signoff-7; finish stage killed once for memory while both builds ran it and repeated alone
 signoff-7r,423e722,release sign-off,17.8,0,4.4,0,0,7439.3,55033,signoff run --release on the signoff-7 layout: SIGNOFF PASS 28 passed; record 19 of 19
+route-6t,423e722,global route,0.1,0,5.2,0,,,,signoff-7 tree database; hold repaired to +4 ps on the paths from data inputs (loss at most 0.4 ps) and +18 ps elsewhere: repair added 1095 cells (1875) and 139 on new routes (202)
