@@ -103,8 +103,8 @@ run that covers it. Testbench runs are named as in the verification document.
      - Minor
      - An ``SDFHx3`` first rank, one repeater per bit at the west edge of channel 2, and a
        straight M6 guide for each half (floorplan document, section 4.1).
-     - Electrical check of the routed runs and ``make corridor-report``. In run signoff-7 the
-       worst corridor load reads 231.7 ps at SS, and the electrical check passes
+     - Electrical check of the routed runs and ``make corridor-report``. In run signoff-8 the
+       worst corridor load reads 189.0 ps at SS, and the electrical check passes
    * - R12
      - A placed WNS of -59 ps on the record loop leaves it no room, because the loop can take
        no further stage.

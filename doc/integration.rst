@@ -8,8 +8,8 @@ Samtsel-CCR integration notes
 ``samtsel_ccr`` is one hardened block of the NIC's transmit path, with ten SRAM macros
 inside, in ASAP7 on the restricted libraries. It is delivered as the views below, all built
 from the routed database by this repository. The interface specification defines the ports,
-registers and reset behaviour. Figures in this document come from run signoff-7 (commit
-423e722), the signed-off build of release 1.1, unless a table names another run.
+registers and reset behaviour. Figures in this document come from run signoff-8 (commit
+649c89a), the signed-off build of release 1.1, unless a table names another run.
 
 =========================  =====================================  ===========================
 View                       File (``build/samtsel_ccr/views``)     Make target
@@ -73,7 +73,7 @@ the analysis again with its own sources.
 Figure                 Value
 =====================  ==================
 Worst drop on VDD      2.68% (18.8 mV), at the event buffer
-Worst drop on VSS      2.66% (18.7 mV), by the south-west corner
+Worst drop on VSS      2.60% (18.2 mV), by the south-west corner
 =====================  ==================
 
 4. Clocks
@@ -90,12 +90,12 @@ path from that mean, are given below for the functional mode.
 Clock             Corner  Mean arrival    Port registers, farthest from
                           at registers    the mean
 ================  ======  ==============  ==============================
-``core_clk``      SS      382.9 ps        47.2 ps (2,982 registers)
-``core_clk``      TT      283.5 ps        35.9 ps
-``core_clk``      FF      228.0 ps        32.5 ps
-``fabric_clk``    SS      258.3 ps        44.1 ps (364 registers)
-``fabric_clk``    TT      188.7 ps        31.7 ps
-``fabric_clk``    FF      150.2 ps        24.8 ps
+``core_clk``      SS      381.6 ps        44.8 ps (2,982 registers)
+``core_clk``      TT      282.7 ps        39.0 ps
+``core_clk``      FF      227.5 ps        35.8 ps
+``fabric_clk``    SS      257.9 ps        46.3 ps (364 registers)
+``fabric_clk``    TT      188.3 ps        33.7 ps
+``fabric_clk``    FF      149.9 ps        26.6 ps
 ================  ======  ==============  ==============================
 
 The sign-off limit of that distance is 58.8 ps for ``core_clk`` and 125 ps for ``fabric_clk``
@@ -106,10 +106,10 @@ the final layout (``make clock-report``) gives the spread of each group, as belo
 ========================================  ==================  ==================
 Registers                                 SS                  FF
 ========================================  ==================  ==================
-First pass-through rank (1,088)           -47.2 to -7.4 ps    -23.5 to +3.0 ps
-Second pass-through rank (1,088)          +18.2 to +40.0 ps   +15.6 to +32.5 ps
-Other port registers of ``core_clk``      -30.8 to +20.2 ps   -13.9 to +16.7 ps
-SRAM and register-file clock pins         -71.3 to -32.6 ps   -44.8 to -15.3 ps
+First pass-through rank (1,088)           -44.8 to -5.6 ps    -23.7 to +4.0 ps
+Second pass-through rank (1,088)          +17.8 to +44.1 ps   +14.8 to +35.8 ps
+Other port registers of ``core_clk``      -33.1 to +20.1 ps   -16.0 to +14.2 ps
+SRAM and register-file clock pins         -72.0 to -33.4 ps   -45.1 to -16.6 ps
 ========================================  ==================  ==================
 
 The clocked registers are balanced only inside the block. Each clock port is assumed to be
@@ -208,7 +208,7 @@ estimate.
 ================================  ==========
 Figure                            Value
 ================================  ==========
-Total                             62.3 mW
+Total                             62.0 mW
 Macros (stated)                   39.7 mW
 Clock network                     6.1 mW
 Leakage                           1.3 mW
@@ -222,7 +222,7 @@ corner and every timing figure that rests on a macro is an estimate. The macro p
 drop analysis use the stated macro power (1.5 mW for a 256x128 macro, 0.8 mW for a smaller
 one).
 
-The block is signed off: run signoff-7 ended SIGNOFF PASS with ``signoff/pending`` empty.
-The worst hold slack is +4.4 ps at FF, on a scan link in the engine, and the worst setup
-slack +17.8 ps at SS, on the path from ``rate_ready`` into the beat buffer of the rate
-output. The worst signal slew is 306.8 ps at SS (limit 320 ps).
+The block is signed off: run signoff-8 ended SIGNOFF PASS with ``signoff/pending`` empty.
+The worst hold slack is +7.9 ps at FF, on the input ``mbr_data[1]``, and the worst setup
+slack +15.4 ps at SS, on the path from ``rate_ready`` into the beat buffer of the rate
+output. The worst signal slew is 286.8 ps at SS (limit 320 ps).

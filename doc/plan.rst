@@ -338,10 +338,10 @@ slow-corner size at FF, because the wires that it adds are as slow at FF as at S
 figure would therefore need 80 ps or more at SS, while every port register must stand within
 the port-skew window (5% of the period, 58.8 ps) at every corner and the aim is 50 ps. The
 early class aims at -50 ps at SS and reaches about -33 ps (-14 ps at FF), since its leaves
-can move up by only one buffer stage. The input ports keep a smaller hold repair, about 2.5
-buffers a bus bit in place of 4.1. A register that launches to an output has over 470 ps of
-setup slack at SS and over 50 ps of hold slack at FF, so the late class aims at +50 ps and
-reaches about +28 ps. It moves the mean, which every port budget uses, a few picoseconds
+can move up by only one buffer stage. The input ports keep a smaller hold repair, about 2.4
+buffers a bus bit in place of 4.1 (runs signoff-8 and signoff-6). A register that launches
+to an output has over 470 ps of setup slack at SS and over 50 ps of hold slack at FF, so the
+late class aims at +50 ps and reaches about +28 ps. It moves the mean, which every port budget uses, a few picoseconds
 later and so adds to the early offset.
 
 The macros' input pins need 50 ps of hold and 50 ps of setup at every corner, with a 10%

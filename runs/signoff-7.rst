@@ -98,7 +98,7 @@ Total          7,695                   3,380                   5,432
 
 The global-route repair added 2,052 buffers against 823 in signoff-6, since its margin rose
 from 10 to 18 ps. It put back most of what the scan order saved at the tree stage, and added
-300 on register paths. The bus inputs carry 3.1 buffers a bit (4.4 in signoff-6).
+300 on register paths. The bus inputs carry 3.1 buffers a bit (4.1 in signoff-6).
 
 ``make hold-loss`` measured this build's own loss after global route. At FF in the
 functional mode the loss over the 6,219 endpoints under 30 ps was 8.86 ps at the 99th
