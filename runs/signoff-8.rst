@@ -35,7 +35,8 @@ passed: the four-state checks, the scan shift (9 chains of 802 to 813 flops, 0 m
 2,487 shift cycles), the cell audit (0 off the list, SLVT 0.3%, none on clock or corridor
 nets), the floorplan check, the clock report, the hold census, the corridor report, the
 hold-loss report and ``check-views`` with its five planted views. ``signoff run --release``
-on the same layout is run signoff-8r.
+on the same layout (signoff-8r) ended ``SIGNOFF PASS samtsel_ccr: 28 passed``, with the
+record check at 19 of 19 items.
 
 The figures of the three builds compare as follows.
 
