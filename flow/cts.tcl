@@ -34,6 +34,7 @@ read_sdc $::env(SDC_FILE)
 if {[regexp {\[WARNING STA-} [utl::teeStringEnd]]} {
     error "cts: the SDC raised warnings"
 }
+check_endpoints cts [expr {$step eq "shift" ? "shift" : "func"}]
 
 collect_held_objects
 
@@ -865,10 +866,9 @@ exit
 # Hold in shift mode
 # ------------------------------------------------------------------
 
-# Shift mode holds scan_en and test_mode at 1, and its port budgets count
-# from the mean arrival of the ungated flops alone, since OpenSTA passes no
-# edge through a clock gate whose test enable is held. Its own hold misses,
-# at the bus inputs above all, are repaired here. Setup has 10 ns.
+# Shift mode holds scan_en and test_mode at 1, so every clock gate is open.
+# Its own hold misses, at the bus inputs above all, are repaired here.
+# Setup has 10 ns.
 if {$step eq "shift"} {
     estimate_parasitics -placement
     timing_summary "cts: shift mode, before hold repair"

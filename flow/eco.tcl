@@ -51,6 +51,7 @@ if {[regexp {\[WARNING STA-} [utl::teeStringEnd]]} {
     error "eco: the SDC raised warnings"
 }
 set mode $::env(SIGNOFF_MODE)
+check_endpoints eco $mode
 timing_summary "eco: $mode, $step step, before"
 set report $reports/5_eco_$step.rpt
 report_checks -path_delay max -group_path_count 5 -format end >  $report

@@ -3,6 +3,7 @@
 # ------------------------------------------------------------------
 
 source flow/openroad_setup.tcl
+source flow/stage_procs.tcl
 
 # Step global writes 3_1_place_gp, step detail continues from it to 3_place
 set step $::env(PLACE_STEP)
@@ -22,6 +23,10 @@ set sdc_messages [utl::teeStringEnd]
 if {[regexp {\[WARNING STA-} $sdc_messages]} {
     error "place: the SDC raised warnings"
 }
+
+# The chains are stitched after placement, so the scan inputs are still
+# tied here and the count is printed only.
+check_endpoints place func 0
 
 # Unconstrained endpoints, unclocked registers, open loops. Missing port
 # delays are left out: the reset inputs are bounded by set_max_delay alone.

@@ -51,6 +51,7 @@ read_sdc $::env(SDC_FILE)
 if {[regexp {\[WARNING STA-} [utl::teeStringEnd]]} {
     error "route: the SDC raised warnings"
 }
+check_endpoints route func
 
 collect_held_objects
 

@@ -95,3 +95,38 @@ proc read_stage_parasitics {checkpoint} {
         read_spef -corner $corner $::env(RESULTS_DIR)/${checkpoint}_$corner.spef
     }
 }
+
+# ------------------------------------------------------------------
+# Timed endpoints
+# ------------------------------------------------------------------
+
+# Endpoints with a setup and a hold check in sign-off of run signoff-8, by
+# mode. A stage that times fewer has lost paths that sign-off judges, as the
+# shift mode did while the clock gates kept their when conditions.
+set ::signoff_endpoints [dict create \
+    func  {max 16829 min 16362} \
+    shift {max 16838 min 16371}]
+
+# Counts the endpoints of each side and fails under sign-off's count, unless
+# held is 0 (before the chains are stitched, where the scan inputs are tied).
+proc check_endpoints {label mode {held 1}} {
+    set counts {}
+    set short {}
+    foreach side {max min} {
+        set ends [dict create]
+        foreach path_end [find_timing_paths -path_delay $side -group_path_count 1000000 -endpoint_path_count 1] {
+            dict set ends [get_full_name [get_property $path_end endpoint]] 1
+        }
+        set count [dict size $ends]
+        set floor [dict get $::signoff_endpoints $mode $side]
+        lappend counts $count $floor
+        if {$count < $floor} {
+            lappend short $side
+        }
+    }
+    puts [format "%s: %s mode, endpoints timed for setup %d (sign-off %d), for hold %d (sign-off %d)" \
+              $label $mode {*}$counts]
+    if {$held && [llength $short]} {
+        error "$label: the $mode mode times fewer endpoints than sign-off ([join $short { and }])"
+    }
+}

@@ -140,9 +140,9 @@ foreach clock [all_clocks] {
     set name [get_name $clock]
     set window [expr {max(0.05 * [get_property $clock period], 30.0)}]
 
-    # OpenSTA passes no rising edge through a clock gate whose test enable
-    # is held at 1, so in shift mode the gated flops have no arrival. They
-    # are counted and left out.
+    # A register pin without an arrival is counted and left out. With the
+    # clock gates' open arc unconditional in the restricted libraries, the
+    # shift mode has none.
     set arrivals {}
     set lates {}
     set unreached 0

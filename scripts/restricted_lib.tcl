@@ -292,6 +292,55 @@ proc check_pair {kit_path restricted_path layout} {
 # Build
 # ------------------------------------------------------------------
 
+# The kit gives a clock gate two falling CLK to GCLK arcs, one with the gate
+# open and one with it closed, each under a when condition. With the test
+# enable held at 1 in shift mode, the timer takes the open-gate arc alone and
+# drops the unconditional rising arc, so GCLK carries no rising edge and every
+# register behind the gate goes untimed. The open-gate arc therefore loses its
+# condition, which leaves the closed-gate arc the only conditional one.
+proc unconditional_open_arc {lines} {
+    set result {}
+    set depth 0
+    set pin ""
+    set in_timing 0
+    set removed 0
+    foreach line $lines {
+        if {$depth == 1 && [regexp {^\s*pin\s*\(\s*"?([^")\s]+)"?\s*\)} $line -> name]} {
+            set pin $name
+        } elseif {$depth == 1} {
+            set pin ""
+        }
+        if {$depth == 2 && $pin eq "GCLK" && [regexp {^\s*timing\s*\(} $line]} {
+            set in_timing 1
+        }
+        if {$in_timing && $depth == 3 && [regexp {^\s*when\s*:\s*"([^"]*)"} $line -> condition]
+                && [open_gate_condition $condition]} {
+            incr removed
+            incr depth [brace_balance $line]
+            continue
+        }
+        lappend result $line
+        incr depth [brace_balance $line]
+        if {$depth <= 2} {
+            set in_timing 0
+        }
+    }
+    if {$removed != 1} {
+        error "expected one open-gate arc on GCLK, found $removed"
+    }
+    return $result
+}
+
+# True when the gate passes the clock for either enable high
+proc open_gate_condition {condition} {
+    foreach {enable test} {1 0 0 1 1 1} {
+        if {![evaluate $condition [list ENA $enable SE $test]]} {
+            return 0
+        }
+    }
+    return [expr {![evaluate $condition {ENA 0 SE 0}]}]
+}
+
 proc write_restricted {kit_path out_path} {
     set kept {}
     set removed {}
@@ -305,6 +354,9 @@ proc write_restricted {kit_path out_path} {
                 continue
             }
             lappend kept $name
+            if {[dict get [cell_facts $body] icg]} {
+                set body [unconditional_open_arc $body]
+            }
         }
         lappend lines {*}$body
     }
