@@ -88,6 +88,6 @@ signoff-run:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(NUM_THREADS) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/$(DESIGN)
 
 own-signoff: fourstate fourstate-netlist fourstate-final scanshift audit check-floorplan clock-report hold-report corridor-report \
-             hold-loss
+             hold-loss spare-report test-spare-report
 
 signoff: finish views power-sources signoff-run own-signoff

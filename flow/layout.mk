@@ -8,7 +8,8 @@ CHECK_ODB      ?= $(DESIGN_DIR)/3_place.odb
 
 LAYOUT_SETUP   := flow/openroad_setup.tcl $(LIB_DIR)/contents.sha256
 
-.PHONY: floorplan pdn place-global place ci-place check-floorplan test-check-floorplan layout-images final-image
+.PHONY: floorplan pdn place-global spares place ci-place check-floorplan test-check-floorplan layout-images final-image \
+        spare-report test-spare-report
 
 # Runs one OpenROAD stage script, keeps its log and its time.
 # Arguments: script, log name, environment
@@ -60,7 +61,17 @@ place-global: $(DESIGN_DIR)/3_1_place_gp.odb
 $(DESIGN_DIR)/3_1_place_gp.odb: $(STAMP_DIR)/place_global.stamp
 	$(call openroad_stage,flow/place.tcl,3_1_place_gp,PLACE_STEP=global SDC_FILE=$(SDC_FILE))
 
-place_INPUTS   := $(LAYOUT_SETUP) flow/place.tcl $(SDC_FILE) $(DESIGN_DIR)/3_1_place_gp.odb
+spares_INPUTS   := $(LAYOUT_SETUP) flow/spares.tcl flow/spare_plan.tcl $(DESIGN_DIR)/3_1_place_gp.odb
+spares_SETTINGS := $(LAYOUT_THREADS)
+$(eval $(call stage,spares))
+
+spares: $(DESIGN_DIR)/3_2_spares.odb
+
+$(DESIGN_DIR)/3_2_spares.odb: $(STAMP_DIR)/spares.stamp
+	$(call openroad_stage,flow/spares.tcl,3_2_spares,)
+	@grep '^spares:' $(LOG_DIR)/3_2_spares.log
+
+place_INPUTS   := $(LAYOUT_SETUP) flow/place.tcl $(SDC_FILE) $(DESIGN_DIR)/3_2_spares.odb
 place_SETTINGS := $(LAYOUT_THREADS)
 $(eval $(call stage,place))
 
@@ -107,6 +118,40 @@ test-check-floorplan: $(DESIGN_DIR)/3_1_place_gp.odb
 	@grep "FAIL" $(LOG_DIR)/test_check_floorplan.log || \
 	    { tail -5 $(LOG_DIR)/test_check_floorplan.log; echo "test-check-floorplan: FAIL, the check stopped without a verdict"; exit 1; }
 	@echo "test-check-floorplan: PASS, the planted placement was rejected"
+
+# ------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------
+
+# Islands, their contents and the largest distance to one
+SPARE_ODB ?= $(DESIGN_DIR)/6_final.odb
+
+define spare_report
+	@mkdir -p $(LOG_DIR) $(REPORT_DIR)
+	SPARE_ODB=$(1) $(OPENROAD) -no_init -no_splash -exit scripts/spare_report.tcl \
+	    2>&1 | tee $(LOG_DIR)/spare_report.log; status=$${PIPESTATUS[0]}; \
+	grep '^spare_report:' $(LOG_DIR)/spare_report.log > $(REPORT_DIR)/spare_report.txt; exit $$status
+endef
+
+spare-report: $(SPARE_ODB)
+	$(call spare_report,$<)
+
+# A copy of the placed database with one island removed, which the report
+# must reject
+SPARE_PLANTED_DIR := $(DESIGN_DIR)/tests/spare_report
+
+test-spare-report: $(DESIGN_DIR)/3_place.odb
+	@mkdir -p $(SPARE_PLANTED_DIR) $(LOG_DIR)
+	@PLANT_FROM=$< PLANT_TO=$(SPARE_PLANTED_DIR)/planted.odb \
+	    $(OPENROAD) -no_init -no_splash -exit tests/cases/spare_report/plant_missing_island.tcl \
+	    > $(LOG_DIR)/test_spare_report_plant.log 2>&1 || { tail -20 $(LOG_DIR)/test_spare_report_plant.log; exit 1; }
+	@if SPARE_ODB=$(SPARE_PLANTED_DIR)/planted.odb $(OPENROAD) -no_init -no_splash -exit scripts/spare_report.tcl \
+	        > $(LOG_DIR)/test_spare_report.log 2>&1; then \
+	    cat $(LOG_DIR)/test_spare_report.log; \
+	    echo "test-spare-report: FAIL, the planted placement passed"; exit 1; fi
+	@grep "FAIL  islands" $(LOG_DIR)/test_spare_report.log || \
+	    { tail -5 $(LOG_DIR)/test_spare_report.log; echo "test-spare-report: FAIL, the check stopped without a verdict"; exit 1; }
+	@echo "test-spare-report: PASS, the placement without island i07 was rejected"
 
 # ------------------------------------------------------------------
 # Pictures

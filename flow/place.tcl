@@ -4,9 +4,10 @@
 
 source flow/openroad_setup.tcl
 
-# Step global writes 3_1_place_gp, step detail continues from it to 3_place
+# Step global writes 3_1_place_gp. Step detail continues to 3_place from
+# 3_2_spares, which adds the spare islands to it.
 set step $::env(PLACE_STEP)
-load_design $::env(RESULTS_DIR)/[dict get {global 2_pdn.odb detail 3_1_place_gp.odb} $step]
+load_design $::env(RESULTS_DIR)/[dict get {global 2_pdn.odb detail 3_2_spares.odb} $step]
 
 set block [ord::get_db_block]
 
