@@ -462,11 +462,13 @@ foreach port [all_outputs] {
 }
 
 # A leaf is early when every flop on it captures an input port and none
-# launches to an output, late in the opposite case
+# launches to an output, late in the opposite case. Spare flops capture
+# and launch nothing, so they leave a leaf's class as it is.
 proc leaf_class {net} {
     set kinds {}
     foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal] || ![is_flop [[$iterm getInst] getMaster]]} {
+        if {![$iterm isInputSignal] || ![is_flop [[$iterm getInst] getMaster]]
+                || [string match spare_* [[$iterm getInst] getName]]} {
             continue
         }
         set name [[$iterm getInst] getName]

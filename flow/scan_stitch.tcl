@@ -70,13 +70,19 @@ proc centre {inst} {
 # Scan flops by clock
 # ------------------------------------------------------------------
 
+# Spare flops keep SI and SE tied and stay out of the chains.
 set chains_of_clock [dict create core_clk {0 1 2 3 4 5 6 7} fabric_clk {8}]
 set flops_of_clock  [dict create core_clk {} fabric_clk {}]
+set spare_flops 0
 foreach inst [$block getInsts] {
     if {![string match SDF* [[$inst getMaster] getName]]} {
         continue
     }
     set name [plain_name $inst]
+    if {[string match spare_* $name]} {
+        incr spare_flops
+        continue
+    }
     if {[synchronizer_stage $name]} {
         error "scan_stitch: synchronizer stage $name is a scan flop"
     }
@@ -335,7 +341,7 @@ foreach chain [dict keys $chain_flops] {
     }
 }
 
-puts "scan_stitch: chain lengths $lengths, $removed tie cells removed"
+puts "scan_stitch: chain lengths $lengths, $removed tie cells removed, $spare_flops spare flops left out"
 puts [format "scan_stitch: %.0f um of scan links between cell centres" $wire_um]
 
 # ------------------------------------------------------------------

@@ -408,11 +408,15 @@ proc synchronizer_stage {name} {
     return [regexp {(^|[./])stage_q(\[[0-9]+\])*(\$[^./]*)?$} $name]
 }
 
+# Spare flops keep SI and SE tied and stay out of the chains.
 set scan_flops {}
 set plain_flops {}
+set spare_flops 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {[string match SDF* $master]} {
+    if {[string match SDF* $master] && [string match spare_* [plain_name $inst]]} {
+        incr spare_flops
+    } elseif {[string match SDF* $master]} {
         lappend scan_flops $inst
     } elseif {[regexp {^(DFF|DHL|DLL)} $master] && ![synchronizer_stage [plain_name $inst]]} {
         lappend plain_flops [plain_name $inst]
@@ -431,7 +435,7 @@ foreach inst $scan_flops {
     }
 }
 result [expr {[llength $scan_flops] > 0 && [llength $plain_flops] == 0 && $unenabled == 0}] scan_flops \
-    "[llength $scan_flops] scan flops, [llength $plain_flops] plain flops off the synchronizers, $unenabled without scan_en"
+    "[llength $scan_flops] scan flops, [llength $plain_flops] plain flops off the synchronizers, $unenabled without scan_en, $spare_flops spare flops apart"
 
 # Chains: from scan_in[k] through buffers and inverters to an SI pin, from
 # each flop's QN to the next SI, and on to scan_out[k]

@@ -514,11 +514,39 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 # Flops outside the chains
 # ------------------------------------------------------------------
 
+# Whether a net is a constant or comes from a tie cell
+proc tied {net} {
+    for {set depth 0} {$depth < 16 && [dict exists $::aliases $net]} {incr depth} {
+        set net [dict get $::aliases $net]
+    }
+    if {[regexp {^1'b[01]$} $net]} {
+        return 1
+    }
+    if {![dict exists $::drivers $net]} {
+        return 0
+    }
+    set instance [lindex [dict get $::drivers $net] 0]
+    return [regexp {^TIE(HI|LO)[^_]*_ASAP7} [lindex [dict get $::instances $instance] 0]]
+}
+
+# Spare flops (names from spare_) stay off the chains with D, SI and SE
+# tied. Every other scan flop must be on a chain.
 set unchained {}
+set spare_flops 0
 set other_storage 0
 dict for {name entry} $instances {
     set class [cell_class [lindex $entry 0]]
-    if {$class eq "scan_flop" && ![dict exists $chained $name]} {
+    if {$class eq "scan_flop" && [string match spare_* $name]} {
+        incr spare_flops
+        if {[dict exists $chained $name]} {
+            fail "spare flop $name is on chain [dict get $chained $name]"
+        }
+        foreach pin {D SI SE} {
+            if {![tied [pin_net $name $pin]]} {
+                fail "spare flop $name has $pin untied"
+            }
+        }
+    } elseif {$class eq "scan_flop" && ![dict exists $chained $name]} {
         lappend unchained $name
     } elseif {$class eq "other_storage"} {
         incr other_storage
@@ -527,6 +555,7 @@ dict for {name entry} $instances {
 if {[llength $unchained] > 0} {
     fail "[llength $unchained] scan flops are on no chain, first [lindex [lsort $unchained] 0]"
 }
+puts "scanshift: $spare_flops spare flops outside the chains"
 
 # ------------------------------------------------------------------
 # Report and bench files

@@ -1,5 +1,5 @@
 // ------------------------------------------------------------------
-// scan_pair.v    Two stitched scan chains on ASAP7 cells
+// scan_pair.v    Two stitched scan chains and a spare flop
 // ------------------------------------------------------------------
 
 module scan_pair (
@@ -29,6 +29,7 @@ module scan_pair (
     wire       fabric_enable;
     wire       tie_high;
     wire       reset_stage;
+    wire       spare_tie_low;
     wire [3:0] core_qn;
     wire [3:1] core_si;
     wire [3:1] core_d;
@@ -170,6 +171,19 @@ module scan_pair (
     BUFx2_ASAP7_75t_R fabric_data_out (
         .A (scan_out[1]),
         .Y (data_out[1])
+    );
+
+    // Spare flop, kept off the chains with D, SI and SE tied low
+    TIELOx1_ASAP7_75t_R spare_i00_tielo (
+        .L (spare_tie_low)
+    );
+
+    SDFHx1_ASAP7_75t_R spare_i00_sdfh_1 (
+        .CLK (core_clk),
+        .D   (spare_tie_low),
+        .SE  (spare_tie_low),
+        .SI  (spare_tie_low),
+        .QN  ()
     );
 
     // Reset stage, kept off the chains
