@@ -275,3 +275,153 @@ Scan flops                  Every flop but the synchronizer stages a scan flop o
 Scan chains                 Before stitching every SI tied low, after it nine chains from
                             ``scan_in[k]`` to ``scan_out[k]``, every scan flop on one, within 10%
 ==========================  =====================================================================
+
+8. Spare cells
+==============
+
+The routed layout carries spare cells for a later metal-only change. They stand in islands
+spread over both channels and both strips, so that a change of some tens of gates near any
+register (a wide compare, a saturating counter, a mux ahead of a register, a new register) can
+be wired from cells already in place. The islands are added after global placement and stand
+FIRM from then on.
+
+8.1 Mix
+-------
+
+Every spare is an RVT cell of the approved list. The gates are x1, the smallest drive that
+the list allows for them, and the reach of section 8.3 is worked out for that drive. Two
+buffers and one ``INVx2`` per channel island can drive a longer wire or a select line that
+fans out across a byte. The flops are ``SDFHx1``, the design's own register type, so a new
+register times and scans like the others. The two island kinds hold the cells below.
+
+===========================  ==============  ============  ================================
+Cell (``_ASAP7_75t_R``)      Channel island  Strip island  Serves
+===========================  ==============  ============  ================================
+``SDFHx1``                   4               2             New register, counter bit
+``INVx1``                    3               2             Polarity, select
+``INVx2``                    1               0             Wider fanout
+``BUFx2``                    2               1             Longer wire
+``NAND2x1``                  4               2             Mux, enable, counter carry
+``NOR2x1``                   3               1             Mux, clear
+``AOI21x1``, ``OAI21x1``     2 each          0             Saturation, set and hold
+``AOI22x1``                  2               2             Two-input mux
+``OAI22x1``                  1               1             Two-input mux
+``XOR2x1``                   1               0             Counter sum
+``XNOR2x1``                  3               1             Bitwise compare
+``AND4x1``                   2               1             Compare reduction
+``OR4x1``                    1               0             Any-bit detect
+``TIEHIx1``, ``TIELOx1``     1 each          1 each        Ties of the island's inputs
+Cells                        33              15
+===========================  ==============  ============  ================================
+
+A strip island serves the pass-through bits, where a change is a gate or a mux ahead of a
+rank flop, or a new flop. A compare wider than four bits, or a counter longer than four,
+draws on two or three neighbouring islands, which the distance of section 8.3 allows.
+
+8.2 Islands
+-----------
+
+The islands are found by query as the floorplan finds its columns: a column is a stack of two
+or more macros at one x, and the strips and channels lie between the columns' halos and the
+core edges. Each region gets a fixed number of islands up the core height, evenly spaced,
+as set out below.
+
+===========  ======================  =======  ================  ===========
+Region       Across                  Up       Kind              Islands
+===========  ======================  =======  ================  ===========
+West strip   Middle                  4        Strip             i00 to i03
+Channel 1    At 1/4 and 3/4 width    6 each   Channel           i04 to i15
+Channel 2    Middle                  6        Channel           i16 to i21
+East strip   Middle                  4        Strip             i22 to i25
+===========  ======================  =======  ================  ===========
+
+That gives 26 islands of 714 cells (88 flops, 574 gates and 52 ties), 1.3% of the 54,190
+placed cells of release 1.1. The two northmost islands of channel 1 fall on the register
+files and are placed in the free rows beside them. In run spares-1 every island held its
+cells within 2.6 um of its centre.
+
+8.3 Reach and the largest distance
+----------------------------------
+
+A spare gate that replaces or adds logic near a register drives a wire from its island to
+that register. The largest distance from any placed logic cell to its nearest island is set
+so that the weakest x1 spare still meets the 320 ps slew limit at SS with 60 ps to spare,
+the margin aimed at on the corridor. The figures of the derivation are listed below.
+
+==========================  ==================  ==============================================
+Figure                      Value               Source
+==========================  ==================  ==============================================
+Wire capacitance            0.19 fF/um          Extracted corridor wires, section 4.1
+Wire resistance             18 ohm/um           Their mean, section 4.1
+Routed length               1.25 x distance     Manhattan distance, detour as in section 4.1
+Far-end load                3 fF                Three x1 inputs
+Input slew                  160 ps              Half the limit
+Slew target                 260 ps              320 ps limit less 60 ps
+==========================  ==================  ==============================================
+
+The far-end slew is taken as the root of the sum of squares of the cell's output slew (SS
+Liberty table at the total load) and ln 9 times the wire's Elmore delay.
+
+The output slew of each x1 spare gate at SS and its reach to 260 ps follow. The slope of
+every x1 gate is near 13 ps/fF, so the wire's own part (26 ps at 55 um) matters little.
+
+==============  ====================  ====================  ===========  ================
+Cell            Output slew, 11.5 fF  Output slew, 23.0 fF  Reach        Slew at 55 um
+==============  ====================  ====================  ===========  ================
+``OAI22x1``     199.2 ps              347.4 ps              55.3 um      258.9 ps
+``NAND2x1``     194.2 ps              346.2 ps              56.4 um      255.5 ps
+``AOI22x1``     195.9 ps              343.4 ps              56.5 um      255.4 ps
+``OAI21x1``     192.4 ps              340.3 ps              57.5 um      252.1 ps
+``XNOR2x1``     192.0 ps              338.9 ps              57.8 um      251.3 ps
+``INVx1``       188.2 ps              338.2 ps              58.6 um      248.7 ps
+``SDFHx1`` QN   175.2 ps              334.1 ps              61.2 um      239.3 ps
+``BUFx2``       89.1 ps               168.9 ps              124.4 um     123.3 ps
+==============  ====================  ====================  ===========  ================
+
+The limit is therefore 55 um from any placed logic cell to the centre of its nearest island.
+With the 90th percentile of the corridor resistance (28.5 ohm/um) the weakest gate reads
+260.9 ps at 55 um, and with the worst (61.8 ohm/um) 272.6 ps, both under the limit. On the
+placement of run spares-1 the largest distance was 31.6 um, at the west edge of channel 2
+beside column C, so a change can draw on more than one island.
+
+8.4 Placement
+-------------
+
+The spares stage reads the global placement (``3_1_place_gp``) and writes ``3_2_spares``,
+which the detailed placement step reads. Each island is built around its planned centre on
+free legal sites, widest cells first, each on the site nearest the centre that no fixed cell
+(tap, rank flop, port buffer, corridor repeater) or blockage holds. The search reaches 8 um
+in a channel and 20 um up and down a strip, whose rows are crowded with the locked ranks.
+The spares are then set FIRM, and the legalizer moves the movable cells under them.
+
+Each island has its own ``TIEHIx1`` and ``TIELOx1``. A spare gate's inputs are tied to the
+level that turns off the series stack of its first stage, for the least leakage, high on
+NOR, OR and OAI gates and low on the rest, and its output stays open. Spare gates, ties and
+tie nets are dont_touch. Spare flops are not, because a dont_touch flop cannot join the clock
+tree (ODB-0370): their clock pins are on ``core_clk`` before the tree is built, so the tree
+clocks them like any register, and their D, SI and SE are tied low. Spares are FIRM and not
+LOCKED, because every stage marks its locked cells dont_touch. The tree stage leaves spare
+flops out of the early and late port classes of its leaves. Names start with
+``spare_`` and carry the island, for example ``spare_i03_nand2_1`` and ``spare_i03_tielo``.
+
+8.5 Scan
+--------
+
+Spare flops stay out of the scan chains. The stitching step and the floorplan check leave
+out every flop named ``spare_*`` and nothing else. The scan shift check counts them apart
+and fails when a spare flop is on a chain or has D, SI or SE untied, and still fails for any
+other scan flop that is on no chain. Its self-test holds a clean netlist with one spare flop
+and three planted faults for these cases: the spare flop stitched into a chain, its SE on
+``scan_en``, and a plain scan flop left off the chains.
+
+8.6 Report
+----------
+
+``make spare-report`` reads a database (the final one unless ``SPARE_ODB`` names another)
+and lists each island with its place, its cells by type and the free sites within 10 um of
+its centre in x and y, fill counted as free. A spare counts only while its inputs are tied
+to its own island, its output is open and a gate or tie is dont_touch. The report fails when
+an island of the plan is missing or short of a cell, and when the largest distance from a
+placed logic cell (not fill, tap, tie, spare or macro) to the nearest island centre exceeds
+55 um. ``make test-spare-report`` removes island i07 from the placed database and must see
+the report fail. Both run with the own checks of sign-off.
