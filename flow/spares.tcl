@@ -8,7 +8,6 @@ load_design $::env(RESULTS_DIR)/3_1_place_gp.odb
 set block [ord::get_db_block]
 set db    [ord::get_db]
 set dbu   [$block getDbUnitsPerMicron]
-set core  [$block getCoreArea]
 
 proc to_dbu {microns} {
     return [expr {round($microns * $::dbu)}]

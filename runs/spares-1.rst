@@ -14,7 +14,10 @@ placement step now starts from its checkpoint ``3_2_spares``.
 commit 649c89a), with the spares stage of commit 341fd52. The thread count is part of the
 stage settings, so the floorplan, grid and global placement ran again at 4 threads. The
 global placement came out equal byte for byte to that of signoff-8, so the figures below
-differ by the spares alone. The stage and the report printed::
+differ by the spares alone. A report target run without the thread setting rebuilt the chain
+at the default 8 threads, and a last ``make place`` at 4 threads followed a change that left
+the stage's output alone. All three builds gave the same ``3_1_place_gp``, ``3_2_spares`` and
+``3_place`` byte for byte. The stage and the report printed::
 
     3_2_spares: 48 s
     spares: 26 islands, 714 cells (574 gates, 88 flops, 52 ties), 644 cells moved, 373.7 um in all, largest 1.94 um
