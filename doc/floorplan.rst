@@ -407,7 +407,12 @@ flops out of the early and late port classes of its leaves. Names start with
 8.5 Scan
 --------
 
-Spare flops stay out of the scan chains. The stitching step and the floorplan check leave
+Spare flops stay out of the scan chains, with SI and SE tied low. In a chain, an unused
+flop would add a shift cycle and a hold path to each of the nine chains and upset their
+balance and the scan order by clock leaf (section 5 and the specification, section 7.5). A
+change that uses a spare flop can join it to a chain in metal, by moving one SI link to it,
+wiring its QN to the next flop's SI and its SE to the scan-enable net of the neighbours. The
+stitching step and the floorplan check leave
 out every flop named ``spare_*`` and nothing else. The scan shift check counts them apart
 and fails when a spare flop is on a chain or has D, SI or SE untied, and still fails for any
 other scan flop that is on no chain. Its self-test holds a clean netlist with one spare flop
