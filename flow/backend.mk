@@ -10,7 +10,7 @@ PYTHON_EXE      ?= python3
 
 export PYTHON_EXE
 
-.PHONY: scan cts global-route route eco finish views clock-report test-clock-report
+.PHONY: scan cts global-route decap route eco finish views clock-report test-clock-report
 
 # Runs one OpenROAD stage script, keeps its log and its time.
 # Arguments: script, log name, environment, extra openroad options
@@ -88,7 +88,19 @@ $(DESIGN_DIR)/5_grt.odb: $(STAMP_DIR)/grt.stamp
 	    { tail -5 $(LOG_DIR)/5_grt_picture.log; exit 1; }
 	@ls $(REPORT_DIR)/5_grt_congestion.png
 
-route_INPUTS   := $(BACKEND_SETUP) flow/route.tcl $(BACKEND_SDC) $(DESIGN_DIR)/5_grt.odb
+# Decap carries M1 shapes, so it goes in before detailed routing. The
+# guides of global routing stay in the database.
+decap_INPUTS   := $(BACKEND_SETUP) flow/decap.tcl $(DESIGN_DIR)/5_grt.odb
+decap_SETTINGS := $(BACKEND_THREADS)
+$(eval $(call stage,decap))
+
+decap: $(DESIGN_DIR)/5_decap.odb
+
+$(DESIGN_DIR)/5_decap.odb: $(STAMP_DIR)/decap.stamp
+	$(call backend_run,flow/decap.tcl,5_decap,)
+	@grep '^decap:' $(LOG_DIR)/5_decap.log
+
+route_INPUTS   := $(BACKEND_SETUP) flow/route.tcl $(BACKEND_SDC) $(DESIGN_DIR)/5_decap.odb
 route_SETTINGS := $(BACKEND_THREADS)
 $(eval $(call stage,route))
 

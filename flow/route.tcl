@@ -3,15 +3,11 @@
 # ------------------------------------------------------------------
 
 # ROUTE_STEP is "global" (checkpoint 5_grt), "picture" (its congestion
-# map) or "detail" (5_route).
+# map) or "detail" (5_route, from the decap stage's 5_decap).
 source flow/openroad_setup.tcl
 source flow/stage_procs.tcl
 set step $::env(ROUTE_STEP)
-if {$step eq "global"} {
-    load_design $::env(RESULTS_DIR)/4_cts.odb
-} else {
-    load_design $::env(RESULTS_DIR)/5_grt.odb
-}
+load_design $::env(RESULTS_DIR)/[dict get {global 4_cts picture 5_grt detail 5_decap} $step].odb
 
 # ------------------------------------------------------------------
 # Congestion picture
