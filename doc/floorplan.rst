@@ -251,7 +251,62 @@ Sign-off of the routed layout with this grid (run signoff-2) read 2.76% (19.3 mV
 at the event buffer's register file, and 2.65% (18.5 mV) on ``VSS``, at a clock balance buffer
 by the south-west corner.
 
-7. Floorplan check
+7. Decap
+========
+
+Decap cells (``DECAPx1``, ``x2``, ``x4``, ``x6`` and ``x10``, RVT) are placed after global
+routing and before detailed routing, since their M1 shapes must be in place before any wire
+is drawn. The stage reads the global-route checkpoint, keeps its routing guides and adds no
+net, and the detailed router starts from its database. Every free site that the decap stage
+leaves takes a plain filler after routing. Decap goes into three regions, each found by query.
+
+==========================  ==================================================  ====================================
+Region                      Anchors                                             Sites within reach
+==========================  ==================================================  ====================================
+Clock tree and gates        Every buffer, inverter and clock gate that drives   The anchor's row and the rows above
+                            a clock net                                         and below, 20 sites (1.08 um) past
+                                                                                its edges
+Pass-through ranks          The locked flops of the two edge strips             As for the clock tree
+Macro supply pins           The signal-pin edge of each macro                   Every row beside the macro and its
+                                                                                halo, 56 sites (3.02 um) out from
+                                                                                the halo
+==========================  ==================================================  ====================================
+
+The macros' ``VDD`` and ``VSS`` pins are M4 stripes across the whole macro width, each net
+every 0.768 um (1.536 um on the register files), so they end on both side edges. Decap stands on
+the edge that also holds the signal pins, where the cells that drive and capture the macro's
+buses switch on the macro's clock edge. The other side edges of columns W and E face the
+pass-through strips, which carry decap of their own.
+
+Within reach, each run of free sites between cells, taps, halos, placement blockages and the
+ends of the row is filled from its west end with the widest cell that fits. A run shorter
+than ``DECAPx1`` (4 sites) is left to the filler. The regions are filled in the order of the
+table, so a site within reach of two regions counts in the first. Each cell takes its row's
+orientation, is FIRM and joins ``VDD`` and ``VSS`` by global_connect. The stage stops on a
+supply pin off its net, on any fault of check_placement, and on a decap cell inside a macro
+halo or a placement blockage. No site is kept free beside the cells' signal pins. Pin access
+on the decap database found the same access points as the detailed route of run signoff-8
+(172,156 pins, none without access, run decap-1).
+
+The cells placed on the global route of run signoff-8 (run decap-1) are listed below. They
+take 12.1% of the row area and 20.8% of the area that the cells and taps left free.
+
+==========================  ========  ===========
+Region                      Cells     Area (um2)
+==========================  ========  ===========
+Clock tree and gates        9,199     1,286.42
+Pass-through ranks          1,153     167.00
+Macro supply pins           4,066     730.17
+Total                       14,418    2,183.59
+==========================  ========  ===========
+
+The kit gives the decap cells a layout and LEF view but no Liberty, so neither the
+capacitance that they add nor their leakage is analysed, and sign-off's power and static drop
+leave them out. OpenROAD's ``insert_decap`` needs a capacitance for each cell and is not used.
+Dynamic supply drop is not analysed: OpenROAD's ``analyze_power_grid`` is static, and no
+installed tool computes it.
+
+8. Floorplan check
 ==================
 
 The floorplan check holds a placed database and the flow's settings to the targets below, and
