@@ -286,7 +286,8 @@ orientation, is FIRM and joins ``VDD`` and ``VSS`` by global_connect. The stage 
 supply pin off its net, on any fault of check_placement, and on a decap cell inside a macro
 halo or a placement blockage. No site is kept free beside the cells' signal pins. Pin access
 on the decap database found the same access points as the detailed route of run signoff-8
-(172,156 pins, none without access, run decap-1).
+(172,156 pins, none without access, run decap-1). With decap, the detailed route of that run
+ended with no violations and its antenna check found none, as in run signoff-8.
 
 The cells placed on the global route of run signoff-8 (run decap-1) are listed below. They
 take 12.1% of the row area and 20.8% of the area that the cells and taps left free.

@@ -42,3 +42,4 @@ route-6t,423e722,global route,0.1,0,5.2,0,,,,signoff-7 tree database; hold repai
 signoff-8,649c89a,whole sign-off,15.4,0,7.9,0,0,7377.9,54190,release 1.1 clean build with hold margins by class at global route: SIGNOFF PASS 27 passed; every own check passes; hold buffers 4589 (7695 in signoff-6); port skew 44.8 ps SS; corridor 189.0 ps; 62.0 mW
 signoff-8b,649c89a,ECO,15.8,0,7.6,0,0,,,second clean build of the same commit to the ECO database: every checkpoint to 5_eco.odb equal to signoff-8
 signoff-8r,649c89a,release sign-off,15.4,0,7.9,0,0,7377.9,54190,signoff run --release on the signoff-8 layout: SIGNOFF PASS 28 passed; record 19 of 19
+decap-1,395b111,finish,15.8,0,7.6,,0,7377.9,54190,decap before detailed route on the signoff-8 global route: 14418 cells 2183.6 um2 (clock 1286.4 ranks 167.0 macro pin edges 730.2); 0 router violations in 2346 s (2521 s); checker markers 530 as in signoff-8
