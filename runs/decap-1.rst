@@ -59,16 +59,16 @@ Peak memory                              21.3 GB         21.3 GB
 The M1 markers of iteration 0 (88 spacing, 2 rechecks) are the same in both runs, so decap
 added none. The stages after routing gave the figures below.
 
-=======================================  ==============  ==============
-After routing                            signoff-8       decap-1
-=======================================  ==============  ==============
-ECO, func, setup and hold WNS            +15.8, +7.6 ps  +15.8, +7.6 ps
-ECO, shift, setup and hold WNS           +102.9, +9.6 ps +102.9, +9.6 ps
-Checker markers before and after fill    530, 530        530, 530
-Antenna violations after fill            0               0
-Fillers                                  368,493         294,222
-Audit, cells checked and off the list    54,190, 0       54,190, 0
-=======================================  ==============  ==============
+=======================================  ================  ================
+After routing                            signoff-8         decap-1
+=======================================  ================  ================
+ECO, func, setup and hold WNS            +15.8, +7.6 ps    +15.8, +7.6 ps
+ECO, shift, setup and hold WNS           +102.9, +9.6 ps   +102.9, +9.6 ps
+Checker markers before and after fill    530, 530          530, 530
+Antenna violations after fill            0                 0
+Fillers                                  368,493           294,222
+Audit, cells checked and off the list    54,190, 0         54,190, 0
+=======================================  ================  ================
 
 The 530 markers of the router's bare checker are the same markers, place for place, as in
 signoff-8. Sign-off leaves out these false markers at the checker's tile edges. The audit
