@@ -26,7 +26,6 @@ foreach size {10 6 4 2 1} {
 }
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set smallest   [expr {[[lindex $decap_cells end] getWidth] / $site_width}]
 
 # Reach beyond a cell's own edges, in sites and rows
 set cell_reach_sites  20
@@ -215,7 +214,6 @@ foreach inst [$block getInsts] {
 # they end on both long edges. Decap goes on the edge that carries the
 # signal pins, beside the cells that switch with the macro's buses. The
 # other edges of the outer columns face the pass-through strips.
-set macro_rows 0
 foreach inst $macros {
     set box  [$inst getBBox]
     set halo [$inst getHalo]
@@ -243,7 +241,6 @@ foreach inst $macros {
     set high [expr {[$box yMax] + [$halo yMax]}]
     for {set y $low} {$y < $high} {incr y $row_height} {
         fill_runs macro $y $first $last
-        incr macro_rows
     }
 }
 
