@@ -217,7 +217,7 @@ $(VIEWS_FIGURES)/%.tsv:
 # replaced, and only the figures that read the replaced file are taken again.
 VIEWS_CASE     := tests/cases/views
 VIEWS_CASE_DIR := $(DESIGN_DIR)/tests/views
-VIEWS_CASES    := lef liberty early arcs sdc
+VIEWS_CASES    := lef liberty early arcs sdc cells
 
 test-check-views: check-views
 	@rm -rf $(VIEWS_CASE_DIR)

@@ -34,18 +34,20 @@ proc driver_of {net} {
 # or hold buffers reach their pins, and each gets its own master back when
 # it is locked again, since a resized edge cell would grow into its locked
 # neighbour. The corridor nets of the pass-through are dont_touch so that
-# no repair rebuffers them.
+# no repair rebuffers them. The spare cells and their tie nets are
+# dont_touch as well, and are left out here, since they are neither edge
+# cells nor corridor nets and stay dont_touch throughout.
 proc collect_held_objects {} {
     set ::held_cells {}
     set ::held_nets  {}
     set block [ord::get_db_block]
     foreach inst [$block getInsts] {
-        if {[$inst isDoNotTouch]} {
+        if {[$inst isDoNotTouch] && ![string match spare_* [$inst getName]]} {
             lappend ::held_cells [list $inst [$inst getMaster]]
         }
     }
     foreach net [$block getNets] {
-        if {[$net isDoNotTouch]} {
+        if {[$net isDoNotTouch] && ![string match spare_* [$net getName]]} {
             lappend ::held_nets $net
         }
     }

@@ -469,6 +469,64 @@ def check_sdc(figures, result):
 # Main
 # ------------------------------------------------------------------
 
+# ------------------------------------------------------------------
+# Spare and decap cells
+# ------------------------------------------------------------------
+
+def read_components(path):
+    components = {}
+    inside = False
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("COMPONENTS "):
+                inside = True
+            elif line.startswith("END COMPONENTS"):
+                break
+            elif inside and line.lstrip().startswith("- "):
+                words = line.split()
+                components[words[1].replace("\\", "")] = words[2]
+    if not inside:
+        raise Unreadable(f"{path}: no COMPONENTS section")
+    return components
+
+
+def read_instances(path):
+    instance = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\(")
+    found = {}
+    with open(path) as handle:
+        for line in handle:
+            match = instance.match(line)
+            if match and match.group(1) not in ("module", "input", "output", "wire", "assign"):
+                found[match.group(2).lstrip("\\")] = match.group(1)
+    if not found:
+        raise Unreadable(f"{path}: no instances read")
+    return found
+
+
+# Every spare cell of the final database must stand in both netlist views
+# with its master, and every decap cell in the netlist with supplies. The
+# plain netlist leaves out physical cells (fill, taps and decap).
+def check_cells(views, def_path, result):
+    components = read_components(def_path)
+    spares = {name: master for name, master in components.items() if name.startswith("spare_")}
+    decaps = {name: master for name, master in components.items() if master.startswith("DECAP")}
+    if not spares:
+        result.failed("cells", "the final database holds no spare cell")
+    if not decaps:
+        result.failed("cells", "the final database holds no decap cell")
+    islands = {name.split("_")[1] for name in spares}
+    for view, wanted in (("samtsel_ccr.v", spares), ("samtsel_ccr_power.v", {**spares, **decaps})):
+        found = read_instances(os.path.join(views, view))
+        wrong = sorted(name for name, master in wanted.items() if found.get(name) != master)
+        if wrong:
+            result.failed("cells", f"{view}: {len(wrong)} of {len(wanted)} spare or decap cells missing "
+                          f"or of another master, first {wrong[0]}")
+        else:
+            result.passed("cells", f"{view}: all {len(wanted)} spare and decap cells with their masters")
+    result.note("cells", f"{len(spares)} spare cells in {len(islands)} islands and {len(decaps)} decap "
+                f"cells in the final database")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--views", required=True)
@@ -480,7 +538,8 @@ def main():
     result = Result()
     for name, check in (("lef", lambda: check_lef(arguments.views, arguments.def_path, result)),
                         ("liberty", lambda: check_liberty(arguments.views, arguments.figures, result)),
-                        ("sdc", lambda: check_sdc(arguments.figures, result))):
+                        ("sdc", lambda: check_sdc(arguments.figures, result)),
+                        ("cells", lambda: check_cells(arguments.views, arguments.def_path, result))):
         try:
             check()
         except (Unreadable, OSError, ValueError, KeyError, IndexError) as error:
