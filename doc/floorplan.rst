@@ -289,17 +289,18 @@ on the decap database found the same access points as the detailed route of run 
 (172,156 pins, none without access, run decap-1). With decap, the detailed route of that run
 ended with no violations and its antenna check found none, as in run signoff-8.
 
-The cells placed on the global route of run signoff-8 (run decap-1) are listed below. They
-take 12.1% of the row area and 20.8% of the area that the cells and taps left free.
+The cells placed in the trial on the global route of release 1.1 (run decap-1) and in the
+build of release 1.2 (run signoff-9) are listed below. In the trial they took 12.1% of the
+row area and 20.8% of the area that the cells and taps left free.
 
-==========================  ========  ===========
-Region                      Cells     Area (um2)
-==========================  ========  ===========
-Clock tree and gates        9,199     1,286.42
-Pass-through ranks          1,153     167.00
-Macro supply pins           4,066     730.17
-Total                       14,418    2,183.59
-==========================  ========  ===========
+==========================  =====================  =====================
+Region                      decap-1                signoff-9
+==========================  =====================  =====================
+Clock tree and gates        9,199, 1,286.4 um2     9,164, 1,280.7 um2
+Pass-through ranks          1,153, 167.0 um2       1,084, 158.5 um2
+Macro supply pins           4,066, 730.2 um2       4,109, 735.4 um2
+Total                       14,418, 2,183.6 um2    14,357, 2,174.7 um2
+==========================  =====================  =====================
 
 The kit gives the decap cells a layout and LEF view but no Liberty, so neither the
 capacitance that they add nor their leakage is analysed, and sign-off's power and static drop

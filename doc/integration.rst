@@ -214,8 +214,99 @@ Clock network                     6.1 mW
 Leakage                           1.3 mW
 ================================  ==========
 
-9. Estimates and open items
-===========================
+9. ECO readiness
+================
+
+The routed layout is prepared for a functional change made in the metal layers alone. It
+holds islands of spare cells, whose inputs are tied and outputs open, and decap in the free
+sites where current is switched. The rest of the free sites hold plain fill. The floorplan
+document (sections 7 and 8) derives both.
+
+9.1 Spare islands
+-----------------
+
+The 26 islands stand in both channels and both port strips, so that every placed logic cell
+lies within 55 um of an island's centre, the reach of the weakest x1 spare at SS within the
+slew limit with 60 ps to spare. Every spare is an RVT cell of the approved list. The two kinds
+of island hold the cells below.
+
+===========================  ==============  ============
+Cell (``_ASAP7_75t_R``)      Channel island  Strip island
+===========================  ==============  ============
+``SDFHx1``                   4               2
+``INVx1``                    3               2
+``INVx2``                    1               0
+``BUFx2``                    2               1
+``NAND2x1``                  4               2
+``NOR2x1``                   3               1
+``AOI21x1``, ``OAI21x1``     2 each          0
+``AOI22x1``                  2               2
+``OAI22x1``                  1               1
+``XOR2x1``                   1               0
+``XNOR2x1``                  3               1
+``AND4x1``                   2               1
+``OR4x1``                    1               0
+``TIEHIx1``, ``TIELOx1``     1 each          1 each
+===========================  ==============  ============
+
+Islands ``i00`` to ``i03`` stand in the west strip, ``i04`` to ``i15`` in channel 1,
+``i16`` to ``i21`` in channel 2 and ``i22`` to ``i25`` in the east strip, 714 cells in all
+(88 flops, 574 gates, 52 ties).
+
+9.2 Finding and connecting the spares
+-------------------------------------
+
+Every spare is named ``spare_<island>_<cell>_<n>``, for example ``spare_i07_nand2_1``, and
+its island's ties ``spare_<island>_tiehi`` and ``spare_<island>_tielo`` drive the nets
+``spare_<island>_tie_high`` and ``spare_<island>_tie_low``. A query such as
+``get_cells spare_i07_*`` in the timer, or a name match over the database's instances, finds
+an island. ``make spare-report`` lists each island with its place, its cells by type and the
+free sites around it, and checks the largest distance.
+
+A spare gate has every input on its island's tie net, its output unconnected, and
+dont_touch set, as do the ties and tie nets. NOR, OR and OAI gates are tied high and the others
+low, which turns off the series stack of the first stage. A change that uses a gate moves its
+inputs from the tie net to the new logic and connects its output.
+
+A spare flop (``SDFHx1``) takes its clock from a leaf of the ``core_clk`` tree like any
+register, so a change that uses one needs no clock change, and its arrival is within the
+tree's spread. Its D, SI and SE are on the island's low tie net and its QN is open. The spare
+flops stand outside the nine scan chains (section 7). A change that uses one and wants it
+scanned moves one SI link of a chain to it and ties its SE to the scan-enable net of its
+neighbours. Spare flops are not dont_touch, because a dont_touch flop cannot join the clock
+tree.
+
+9.3 Decap
+---------
+
+Decap cells (``DECAPx1`` to ``DECAPx10``, RVT) stand beside the clock-tree buffers and
+clock gates, beside the two pass-through ranks, and on the pin edge of each macro. They are
+placed before detailed routing, because their M1 shapes must be there before any wire is
+drawn, and are FIXED. The netlist view leaves them out, as it leaves out fill and taps, and
+the netlist with supplies holds them. The count and area by region of run signoff-9 are
+given below.
+
+==========================  ========  ===========
+Region                      Cells     Area (um2)
+==========================  ========  ===========
+Clock tree and gates        9,164     1,280.74
+Pass-through ranks          1,084     158.54
+Macro pin edges             4,109     735.39
+Total                       14,357    2,174.67
+==========================  ========  ===========
+
+The kit gives the decap cells no Liberty view, so neither the capacitance that they add nor
+their leakage is in the power and drop figures, and the dynamic drop is not analysed.
+
+9.4 Views
+---------
+
+The netlist view holds every spare cell with its master, and the netlist with supplies every
+spare and decap cell. ``make check-views`` compares both with the final database and fails
+on a missing or changed cell.
+
+10. Estimates and open items
+============================
 
 Every macro has only a typical Liberty view, so its timing carries a 10% derate at every
 corner and every timing figure that rests on a macro is an estimate. The macro power and the
