@@ -44,3 +44,4 @@ signoff-8b,649c89a,ECO,15.8,0,7.6,0,0,,,second clean build of the same commit to
 signoff-8r,649c89a,release sign-off,15.4,0,7.9,0,0,7377.9,54190,signoff run --release on the signoff-8 layout: SIGNOFF PASS 28 passed; record 19 of 19
 spares-1,341fd52,placement,35.4,0,,,,,47487,spare islands after global placement: 26 islands 714 cells (88 flops); largest distance to an island 31.6 um against 55 um; utilization 53.4% (53.1% in signoff-8)
 decap-1,395b111,finish,15.8,0,7.6,,0,7377.9,54190,decap before detailed route on the signoff-8 global route: 14418 cells 2183.6 um2 (clock 1286.4 ranks 167.0 macro pin edges 730.2); 0 router violations in 2346 s (2521 s); checker markers 530 as in signoff-8
+shift-1,d5bf8ec,tree shift step,107.5,0,9.8,,,,,signoff-8 tree database with the clock gates' open-gate arc unconditional: shift mode times 16838 setup and 16371 hold endpoints (8329 and 8022 before); 27 shift hold buffers (0 before); the old libraries stop the step below sign-off's count
