@@ -3,16 +3,16 @@ samtsel_ccr,bench_event_latency_cycles,14
 samtsel_ccr,bench_update_rate_mps,425.2
 samtsel_ccr,bench_workload_end_ns,11991.7
 samtsel_ccr,bench_workload_start_ns,4938
-samtsel_ccr,cell_area_um2,7377.89
+samtsel_ccr,cell_area_um2,7486.6
 samtsel_ccr,core_area_um2,29832.1
 samtsel_ccr,die_area_um2,30590.9
 samtsel_ccr,excepted_endpoints,3360
 samtsel_ccr,exceptions,8
-samtsel_ccr,hold_slack_ns,0.007926
+samtsel_ccr,hold_slack_ns,0.007705
 samtsel_ccr,max_delays_ns,1.176
 samtsel_ccr,period_ns,1.176
-samtsel_ccr,power_mw,61.9829
-samtsel_ccr,setup_slack_ns,0.015412
+samtsel_ccr,power_mw,62.2522
+samtsel_ccr,setup_slack_ns,0.01203
 samtsel_ccr,synth_cells,44873
 samtsel_ccr,timed_endpoints,33667
-samtsel_ccr,wire_length_um,508355
+samtsel_ccr,wire_length_um,515136

@@ -517,7 +517,7 @@ if {[info exists ::env(AUDIT_DOC)] && $::env(AUDIT_DOC) ne ""} {
     lappend doc ""
     set summary "The database holds [grouped $logic] logic cells and [grouped $macro_count] macros of\
         ``[$block getName]``, besides [grouped $ties] tie cells, [grouped $taps] taps and [grouped $fill]\
-        fill cells. The cells come from the restricted libraries, whose approved list holds\
+        fill and decap cells. The cells come from the restricted libraries, whose approved list holds\
         [grouped [dict size $approved]] cells in the RVT, LVT and SLVT flavours."
     if {[llength $failures]} {
         append summary " The audit fails, with [phrase $failures]."
