@@ -8,8 +8,8 @@ Samtsel-CCR integration notes
 ``samtsel_ccr`` is one hardened block of the NIC's transmit path, with ten SRAM macros
 inside, in ASAP7 on the restricted libraries. It is delivered as the views below, all built
 from the routed database by this repository. The interface specification defines the ports,
-registers and reset behaviour. Figures in this document come from run signoff-8 (commit
-649c89a), the signed-off build of release 1.1, unless a table names another run.
+registers and reset behaviour. Figures in this document come from run signoff-9 (commit
+9b12b39), the signed-off build of release 1.2, unless a table names another run.
 
 =========================  =====================================  ===========================
 View                       File (``build/samtsel_ccr/views``)     Make target
@@ -72,8 +72,8 @@ the analysis again with its own sources.
 =====================  ==================
 Figure                 Value
 =====================  ==================
-Worst drop on VDD      2.68% (18.8 mV), at the event buffer
-Worst drop on VSS      2.60% (18.2 mV), by the south-west corner
+Worst drop on VDD      2.69% (18.8 mV), at the event buffer
+Worst drop on VSS      2.61% (18.3 mV), by the south-west corner
 =====================  ==================
 
 4. Clocks
@@ -90,12 +90,12 @@ path from that mean, are given below for the functional mode.
 Clock             Corner  Mean arrival    Port registers, farthest from
                           at registers    the mean
 ================  ======  ==============  ==============================
-``core_clk``      SS      381.6 ps        44.8 ps (2,982 registers)
-``core_clk``      TT      282.7 ps        39.0 ps
-``core_clk``      FF      227.5 ps        35.8 ps
-``fabric_clk``    SS      257.9 ps        46.3 ps (364 registers)
-``fabric_clk``    TT      188.3 ps        33.7 ps
-``fabric_clk``    FF      149.9 ps        26.6 ps
+``core_clk``      SS      385.6 ps        47.9 ps (2,982 registers)
+``core_clk``      TT      285.8 ps        39.4 ps
+``core_clk``      FF      230.1 ps        36.4 ps
+``fabric_clk``    SS      258.8 ps        46.6 ps (364 registers)
+``fabric_clk``    TT      189.1 ps        33.9 ps
+``fabric_clk``    FF      150.6 ps        26.5 ps
 ================  ======  ==============  ==============================
 
 The sign-off limit of that distance is 58.8 ps for ``core_clk`` and 125 ps for ``fabric_clk``
@@ -106,10 +106,10 @@ the final layout (``make clock-report``) gives the spread of each group, as belo
 ========================================  ==================  ==================
 Registers                                 SS                  FF
 ========================================  ==================  ==================
-First pass-through rank (1,088)           -44.8 to -5.6 ps    -23.7 to +4.0 ps
-Second pass-through rank (1,088)          +17.8 to +44.1 ps   +14.8 to +35.8 ps
-Other port registers of ``core_clk``      -33.1 to +20.1 ps   -16.0 to +14.2 ps
-SRAM and register-file clock pins         -72.0 to -33.4 ps   -45.1 to -16.6 ps
+First pass-through rank (1,088)           -47.9 to -1.4 ps    -25.6 to +4.2 ps
+Second pass-through rank (1,088)          +16.0 to +43.5 ps   +12.3 to +36.4 ps
+Other port registers of ``core_clk``      -31.8 to +19.7 ps   -12.0 to +16.6 ps
+SRAM and register-file clock pins         -63.1 to -39.9 ps   -38.9 to -21.0 ps
 ========================================  ==================  ==================
 
 The clocked registers are balanced only inside the block. Each clock port is assumed to be
@@ -149,19 +149,19 @@ or removal check on them.
 
 The read-back check times 31 sampled ports through the models in a wrapper and compares them
 with flat timing of the final layout at the same corner. The bounds and the largest
-differences (model less flat, run views-2) are given below.
+differences (model less flat, run signoff-9) are given below.
 
 =========================  ======  ==============  ===========================
 Arc                        Model   Bound           Largest difference SS/TT/FF
 =========================  ======  ==============  ===========================
 Setup constraint           late    -1 to +1 ps     0.0 / 0.0 / 0.0 ps
-Clock to output            late    -8 to +1 ps     -5.4 / -4.3 / -4.2 ps
+Clock to output            late    -8 to +1 ps     -4.3 / -3.7 / -3.5 ps
 Hold constraint            early   -1 to +1 ps     0.0 / 0.0 / 0.0 ps
-Clock to output            early   -8 to +1 ps     -5.4 / -4.3 / -4.2 ps
+Clock to output            early   -8 to +1 ps     -4.4 / -3.8 / -3.5 ps
 =========================  ======  ==============  ===========================
 
 The models leave out the resistance of the output port net, so their clock-to-output delays
-are early by up to 5.4 ps at 23 fF (``rate_qp[8]`` at SS). A setup check through an output
+are early by up to 4.4 ps at SS. A setup check through an output
 is optimistic by that amount, and a hold check is pessimistic by it.
 
 6. Resets
@@ -191,7 +191,7 @@ The chains are listed below.
 =======  ============  ===========
 Chain    Clock         Flops
 =======  ============  ===========
-0 to 7   core_clk      807 to 813
+0 to 7   core_clk      805 to 813
 8        fabric_clk    802
 =======  ============  ===========
 
@@ -203,14 +203,14 @@ A shift of every chain through the final netlist (``make scanshift``) found no m
 
 The power on the sustained workload of the testbench (425 M record updates per second) at the
 typical corner is given below. The macros' share is their stated power, so the figure is an
-estimate.
+estimate. The spare cells are counted, and the decap, which has no Liberty view, is not.
 
 ================================  ==========
 Figure                            Value
 ================================  ==========
-Total                             62.0 mW
+Total                             62.3 mW
 Macros (stated)                   39.7 mW
-Clock network                     6.1 mW
+Clock network                     6.3 mW
 Leakage                           1.3 mW
 ================================  ==========
 
@@ -313,7 +313,9 @@ corner and every timing figure that rests on a macro is an estimate. The macro p
 drop analysis use the stated macro power (1.5 mW for a 256x128 macro, 0.8 mW for a smaller
 one).
 
-The block is signed off: run signoff-8 ended SIGNOFF PASS with ``signoff/pending`` empty.
-The worst hold slack is +7.9 ps at FF, on the input ``mbr_data[1]``, and the worst setup
-slack +15.4 ps at SS, on the path from ``rate_ready`` into the beat buffer of the rate
-output. The worst signal slew is 286.8 ps at SS (limit 320 ps).
+The block is signed off: run signoff-9 ended SIGNOFF PASS with ``signoff/pending`` empty.
+The worst hold slack is +7.7 ps at FF, on a scan link of the membership manager into the
+request crossing, and the worst setup slack +12.0 ps at SS, on the path from ``rate_ready``
+into the beat buffer of the rate output. In shift mode the worst setup slack is +38.7 ps at
+SS, from ``core_rst_n`` under its one-period bound. The worst signal slew is 317.5 ps at SS
+(limit 320 ps), on a placement-repair net that crosses the middle macro column.

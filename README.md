@@ -5,39 +5,40 @@ built in ASAP7 for an 850 MHz core clock. It maps queue pairs to 512 destination
 runs one DCQCN recursion per record, and splits each record's rate among up to eight member
 queue pairs by weight, four member rates per cycle. The port's 1,088-bit transmit bus
 crosses the same outline west to east through two scanned register stages. The block holds
-ten SRAM macros and 54,190 placed standard cells, taps and fill aside (run signoff-8).
+ten SRAM macros and 55,014 placed standard cells, taps, fill and decap aside (run signoff-9).
 
 <img src="doc/img/layout_final_small.png" width="300" alt="Routed samtsel_ccr: macros magenta, pass-through ranks yellow, bus corridor blue; supply, fill and other routing hidden">
 
 ## Results
 
-Every figure below comes from run signoff-8, `make signoff` on a clean checkout of commit
-649c89a (release 1.1, RTL frozen at ee28165), unless the row names another run. The runs are
-listed in `runs/runs.csv`, and the record of this one is `runs/signoff-8.rst`.
+Every figure below comes from run signoff-9, `make signoff` on a clean checkout of commit
+9b12b39 (release 1.2, RTL frozen at ee28165), unless the row names another run. The runs are
+listed in `runs/runs.csv`, and the record of this one is `runs/signoff-9.rst`.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Throughput | 425 M updates/s | 425.2 M updates/s | signoff-8, bench `workload` |
-| Event latency | at most 16 cycles | 14 cycles (worst parity) | signoff-8, bench `latency` |
-| Coverage, lines / branches | 90% / 90% | 99.7% / 99.0% | signoff-8 |
-| Mutants caught, all / control | 85% / 70% | 28 of 30 / 19 of 20 | signoff-8 |
-| Setup slack, func, SS / TT / FF | 0 (+10 ps aimed at) | +15.4 / +162.5 / +237.5 ps | signoff-8 |
-| Setup slack, shift, SS | 0 (+10 ps aimed at) | +102.9 ps | signoff-8 |
-| Hold slack, every corner and mode | 0 (+3 ps aimed at) | +7.9 ps (FF), +14.8 ps (TT), +25.6 ps (SS) | signoff-8 |
-| Port registers from their mean, core_clk, SS | 58.8 ps (5% of the period), 50 ps aimed at | 44.8 ps | signoff-8 |
-| Clock-pin slew at TT | 60 ps (54 ps aimed at) | 38.8 ps | signoff-8 |
-| Signal slew at SS | 320 ps | 286.8 ps; pass-through wires 189.0 ps (260 ps aimed at) | signoff-8, `make corridor-report` |
-| Static IR drop | 3% per rail | 2.68% VDD (18.8 mV), 2.60% VSS (18.2 mV) | signoff-8 |
-| DRC, LVS, routing | clean | clean, 0 router violations | signoff-8 |
-| Equivalence, RTL and netlist to final layout | proved | equiv and rtl pass | signoff-8 |
-| Gate simulation, every run, four starts | pass | 22 of 22 | signoff-8 |
-| Power on the workload | | 62.0 mW (39.7 mW stated for the macros) | signoff-8 |
-| Outline | 4:3, at most 30,600 um2 | 151.47 x 201.96 um, 30,591 um2 | signoff-8 |
-| Cell list and SLVT share | no cell off the list, SLVT at most 25% | 0 off the list, SLVT 0.3% (150), none on clock or corridor nets | signoff-8, `make audit` |
-| Scan shift, nine chains | every chain shifts | 802 to 813 flops each, 0 mismatches in 2,487 shift cycles | signoff-8, `make scanshift` |
-| Four-state, control outputs after reset | no X | 0 unknown in 13,944 core samples, RTL and both netlists | signoff-8, `make fourstate-final` |
-| Hand-off views against the final database | equal within the stated tolerances | 2,534 LEF pins equal; late and early Liberty arcs of 31 ports within bounds at SS, TT and FF; SDC slack equal at all 2,532 ports in both modes | signoff-8, `make check-views` |
-| Repeatable build | two builds give the same databases | every checkpoint equal (to the ECO in signoff-8b, to the GDS, but for date stamps, in signoff-7b) | signoff-8 and signoff-8b, signoff-7 and signoff-7b |
+| Throughput | 425 M updates/s | 425.2 M updates/s | signoff-9, bench `workload` |
+| Event latency | at most 16 cycles | 14 cycles (worst parity) | signoff-9, bench `latency` |
+| Coverage, lines / branches | 90% / 90% | 99.7% / 99.0% | signoff-9 |
+| Mutants caught, all / control | 85% / 70% | 28 of 30 / 19 of 20 | signoff-9 |
+| Setup slack, func, SS / TT / FF | 0 (+10 ps aimed at) | +12.0 / +158.5 / +235.9 ps | signoff-9 |
+| Setup slack, shift, SS | 0 (+10 ps aimed at) | +38.7 ps | signoff-9 |
+| Hold slack, every corner and mode | 0 (+3 ps aimed at) | +7.7 ps (FF), +16.4 ps (TT), +28.8 ps (SS) | signoff-9 |
+| Port registers from their mean, core_clk, SS | 58.8 ps (5% of the period), 50 ps aimed at | 47.9 ps | signoff-9 |
+| Clock-pin slew at TT | 60 ps (54 ps aimed at) | 38.5 ps | signoff-9 |
+| Signal slew at SS | 320 ps | 317.5 ps; pass-through wires 186.7 ps (260 ps aimed at) | signoff-9, `make corridor-report` |
+| Static IR drop | 3% per rail | 2.69% VDD (18.8 mV), 2.61% VSS (18.3 mV) | signoff-9 |
+| DRC, LVS, routing | clean | clean, 0 router violations | signoff-9 |
+| Equivalence, RTL and netlist to final layout | proved | equiv and rtl pass | signoff-9 |
+| Gate simulation, every run, four starts | pass | 22 of 22 | signoff-9 |
+| Power on the workload | | 62.25 mW (39.7 mW stated for the macros) | signoff-9 |
+| Outline | 4:3, at most 30,600 um2 | 151.47 x 201.96 um, 30,591 um2 | signoff-9 |
+| Cell list and SLVT share | no cell off the list, SLVT at most 25% | 0 off the list, SLVT 0.2% (106), none on clock or corridor nets | signoff-9, `make audit` |
+| Scan shift, nine chains | every chain shifts | 802 to 813 flops each, 0 mismatches in 2,487 shift cycles | signoff-9, `make scanshift` |
+| Four-state, control outputs after reset | no X | 0 unknown in 13,944 core samples, RTL and both netlists | signoff-9, `make fourstate-final` |
+| Hand-off views against the final database | equal within the stated tolerances | 2,534 LEF pins equal; 110 sampled late and early Liberty arcs within bounds at SS, TT and FF; SDC slack equal at all 2,532 ports in both modes; every spare and decap cell in the netlist views | signoff-9, `make check-views` |
+| Spare islands | every placed logic cell within 55 um of an island | 26 islands complete, largest distance 32.6 um | signoff-9, `make spare-report` |
+| Repeatable build | two builds give the same databases | every checkpoint to the ECO equal | signoff-9 and signoff-9b |
 
 Routed figures rest on typical-only SRAM views with a 10% derate and on the macros' stated
 power, so timing, power and drop are estimates. The routed layout and the congestion map of
@@ -45,73 +46,111 @@ its global routing are shown below.
 
 <img src="doc/img/layout_final.png" width="400" alt="Routed samtsel_ccr"> <img src="doc/img/congestion_final.png" width="300" alt="Congestion map of global routing">
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is the routed database of run signoff-8: `make signoff` on a clean checkout of
-commit 649c89a, with `signoff/pending` empty. It ended **SIGNOFF PASS** with 27 checks
+Release 1.2 is the routed database of run signoff-9: `make signoff` on a clean checkout of
+commit 9b12b39, with `signoff/pending` empty. It ended **SIGNOFF PASS** with 27 checks
 passed, and every own check of the make passed. `signoff run --release` on the same layout
-ended SIGNOFF PASS with 28 checks passed, the recorded figures among them (signoff-8r). The
-design is one level with no hardened block, so the run's timing is its flat timing. A second
-clean build of the same commit (signoff-8b) gave the same databases up to the ECO. The
-commits after 649c89a change only records and documents, so `make signoff` on them rebuilds
-the same layout. The RTL, the testbench, the port budgets and their minimum delays are those
-of release 1.0. Only the clock tree, the scan order, the hold repair and the views changed:
+ended SIGNOFF PASS with 28 checks passed, the recorded figures among them (signoff-9r). A
+second clean build of the same commit (signoff-9b) gave the same databases up to the ECO. The
+commits after 9b12b39 change only records, documents and the wording of the audit report, so
+`make signoff` on them rebuilds the same layout. The RTL (frozen at ee28165), the testbench,
+the macro models and the port contract of the SDC are those of release 1.1. The release
+readies the routed database for a later functional change made in the metal layers alone:
 
-- The tree stage clocks the first pass-through rank and every other register that only
-  captures input ports early, one buffer stage higher in the tree, and the registers that
-  only launch to outputs late (specification, section 7.1). It checks every port-register
-  leaf against the port-skew window by query (`runs/cts-7.rst`).
-- Each SRAM and register-file clock is taken from the tree buffer whose arrival is nearest
-  50 ps ahead of the flops, since the macro inputs need 50 ps of hold and have over 300 ps of
-  setup slack.
-- The scan order puts every clock leaf whole in one chain half (`runs/scan-1.rst`).
-- The hold margin of the global-route repair (18 ps) and the ECO's hold threshold (3 ps) come
-  from the detailed router's loss as measured by `make hold-loss` (`runs/holdloss-1.rst`).
-  The paths from the data inputs, which lose far less, are repaired to 4 ps
-  (`runs/route-6t.rst`, `runs/signoff-8.rst`).
-- Each corner has an early Liberty model beside the late one, and `make check-views` holds
-  both to flat timing (`runs/views-2.rst`).
+- Spare cells stand in 26 islands over both channels and both port strips, placed after
+  global placement and held FIRM. Every placed logic cell lies within 55 um of an island,
+  the reach of the weakest x1 spare at SS within the slew limit with 60 ps to spare. Spare
+  gates have tied inputs, open outputs and dont_touch. Spare flops are clocked by the tree
+  like any register and stay out of the scan chains (floorplan document, section 8;
+  `make spare-report`; `runs/spares-1.rst`).
+- Decap is placed before detailed routing beside the clock-tree buffers and clock gates, the
+  two pass-through ranks and the macros' pin edges, and the other free sites take fill
+  (floorplan document, section 7; `runs/decap-1.rst`).
+- The restricted libraries write each clock gate's open-gate arc without its `when`
+  condition, so the flow's shift mode times all 16,371 hold endpoints that sign-off times
+  (8,022 before), and every timing stage stops when it times fewer endpoints than sign-off
+  (`runs/shift-1.rst`).
+- The integration notes gain a section on ECO readiness (section 9), and `make check-views`
+  holds every spare and decap cell to the netlist views.
 
-The figures of the two releases are compared below. Run signoff-7 (commit 423e722, without
-the class margin) is in `runs/signoff-7.rst`.
+The figures of the three releases are compared below.
 
-| Figure | Release 1.0 (signoff-6) | Release 1.1 (signoff-8) |
-|---|---|---|
-| Hold buffers, input ports | 4,746 | 2,878 |
-| Hold buffers, scan links | 1,057 | 1,105 |
-| Hold buffers, register to register | 140 | 394 |
-| Hold buffers, other (mostly into macros) | 1,752 | 212 |
-| Hold buffers, all | 7,695 | 4,589 |
-| Links between scan flops on different clock leaves | 2,102 | 1,246 |
-| Placed cells | 57,329 | 54,190 |
-| Cell area | 7,612.3 um2 | 7,377.9 um2 |
-| Power on the workload | 62.84 mW | 61.98 mW |
-| Leakage | 1.320 mW | 1.319 mW |
-| Worst hold slack, FF | +2.0 ps | +7.9 ps |
-| Worst setup slack, SS | +26.1 ps | +15.4 ps |
-| Earliest clock to output in the hand-off models, SS | up to 457 ps late | within 5 ps |
+| Figure | Release 1.0 (signoff-6) | Release 1.1 (signoff-8) | Release 1.2 (signoff-9) |
+|---|---|---|---|
+| Spare cells | none | none | 714 in 26 islands: 88 SDFHx1, 70 INVx1, 18 INVx2, 44 BUFx2, 88 NAND2x1, 62 NOR2x1, 36 AOI21x1, 36 OAI21x1, 52 AOI22x1, 26 OAI22x1, 18 XOR2x1, 62 XNOR2x1, 44 AND4x1, 18 OR4x1, 26 TIEHIx1, 26 TIELOx1 |
+| Decap | none | none | 14,357 cells, 2,174.7 um2 (clock tree 1,280.7, ranks 158.5, macro pin edges 735.4) |
+| Hold buffers, input ports | 4,746 | 2,878 | 2,976 |
+| Hold buffers, scan links | 1,057 | 1,105 | 1,122 |
+| Hold buffers, register to register | 140 | 394 | 376 |
+| Hold buffers, other (mostly into macros) | 1,752 | 212 | 180 |
+| Hold buffers, all | 7,695 | 4,589 | 4,654 |
+| Placed cells | 57,329 | 54,190 | 55,014 |
+| Cell area | 7,612.3 um2 | 7,377.9 um2 | 7,486.6 um2 |
+| Utilization of the core (cells, taps and macros) | not recorded | 55.2% | 55.6% |
+| Power on the workload | 62.84 mW | 61.98 mW | 62.25 mW |
+| Leakage | 1.320 mW | 1.319 mW | 1.319 mW |
+| Worst setup slack, func SS / shift SS | +26.1 / +65.3 ps | +15.4 / +102.9 ps | +12.0 / +38.7 ps |
+| Worst hold slack, FF | +2.0 ps | +7.9 ps | +7.7 ps |
+| Port registers from their mean, SS | 22.0 ps | 44.8 ps | 47.9 ps |
+| Flow's shift-mode hold endpoints | 7,975 (holdloss-1) | 8,022 | 16,371 |
 
-Closed in this release: every sign-off limit; hold at +3 ps or more in every corner and mode;
-the macro-pin hold buffers (1,752 to 212); early arcs in the hand-off models, with their
-read-back check; every margin of release 1.0 (setup +10 ps, clock-pin slew 54 ps, corridor
-260 ps with no SLVT cell, repeatable builds, the outline).
+Every figure of release 1.2 is from signoff-9. Placed cells and cell area count the spares
+and leave out fill, decap and taps. The decap has no Liberty view, so its capacitance and
+leakage are in no figure, and the dynamic supply drop is not analysed. The hold buffers rose
+by 65. The input ports took 98 more, 45 at the tree stage and 53 at global routing, on a
+placement that the islands moved and a tree with the spare flops among its sinks. The
+shift-mode repair at the tree stage, which now sees the registers behind the clock gates,
+added 29 (19 on scan links), where release 1.1 added none. Register and other paths took 18
+and 32 fewer (`runs/signoff-9.rst`, section 3).
+
+Closed in this release: spare islands with their report and check; decap by region; shift
+mode timed on every endpoint in the flow, with a check that stops a stage below sign-off's
+count; every margin of release 1.1 (setup +10 ps in both modes, hold +3 ps in every corner
+and mode, clock-pin slew 54 ps, corridor 260 ps with no SLVT cell, port registers within
+50 ps, repeatable builds, the outline).
 
 Open, inside the sign-off limits:
 
-- Input-port hold buffers stand at 2,878 against the 500 aimed at, 2.4 a bus bit, all from
-  the tree stage. The first rank reaches -45 ps from the mean at SS but only -24 ps at FF,
-  because an offset built from the tree's buffers and wires keeps 0.35 to 0.45 of its
-  slow-corner size at FF, and hold without a buffer needs about -37 ps at FF. Three kinds of
-  branch were tried (`runs/cts-7.rst`).
-- The 18 ps margin at global route, which brought hold to +3 ps, put 995 buffers on scan
-  links and register paths there, against 342 in release 1.0, so the scan order's saving at
-  the tree stage (803 to 453 scan-link buffers) is not seen in the final count (1,057 to
-  1,105).
-- The first-rank inputs lost up to 3.25 ps after global route in signoff-8 (0.39 ps in
-  signoff-7), so their 4 ps margin holds only with the tree stage's 10 ps repair above it.
-- The flow's own shift-mode timing sees 8,022 endpoints against the 16,371 that sign-off
-  times, because the kit's sequential Liberty puts a condition on the clock-gate arcs
-  (`runs/holdloss-1.rst`). Sign-off passed both modes.
+- Input-port hold buffers stand at 2,976 against the 500 aimed at in release 1.1, for the
+  cause given there (`runs/cts-7.rst`).
+- The worst signal slew is 317.5 ps at SS against the 320 ps limit (286.8 ps in release
+  1.1), on a placement-repair net from channel 2 to channel 1 across column C. It was not
+  diagnosed.
+- The worst shift-mode setup path, from `core_rst_n` under its one-period bound, fell from
+  +102.9 to +38.7 ps. It was not traced.
+- The first-rank inputs' 4 ps class margin at global route still rests on the tree stage's
+  10 ps repair, and the 18 ps margin still puts most of the scan and register hold buffers in
+  at global route, as in release 1.1.
+- The finish stage and views of the second build were not run, so the GDS of signoff-9 was
+  not compared with a second one.
+
+## Release 1.1
+
+Release 1.1 is the routed database of run signoff-8: `make signoff` on a clean checkout of
+commit 649c89a, with `signoff/pending` empty, which ended SIGNOFF PASS with 27 checks
+passed; `signoff run --release` on it passed (signoff-8r), and a second build (signoff-8b)
+gave the same databases up to the ECO. Its figures are in `runs/signoff-8.rst` and in the
+table above. It stays buildable from its commit: in a clean clone, `git checkout 649c89a`,
+link `build/` to an empty folder, and run `make signoff NUM_THREADS=8`. Against release 1.0
+it changed the clock tree, the scan order, the hold repair and the views:
+
+- The tree stage clocks the first pass-through rank and every other register that only
+  captures input ports early, one buffer stage higher in the tree, and the registers that
+  only launch to outputs late (specification, section 7.1), and checks every port-register
+  leaf against the port-skew window by query (`runs/cts-7.rst`).
+- Each SRAM and register-file clock is taken from the tree buffer whose arrival is nearest
+  50 ps ahead of the flops.
+- The scan order puts every clock leaf whole in one chain half (`runs/scan-1.rst`).
+- The hold margin of the global-route repair (18 ps) and the ECO's hold threshold (3 ps) come
+  from the detailed router's loss as measured by `make hold-loss` (`runs/holdloss-1.rst`).
+  The paths from the data inputs are repaired to 4 ps (`runs/route-6t.rst`).
+- Each corner has an early Liberty model beside the late one, and `make check-views` holds
+  both to flat timing (`runs/views-2.rst`).
+
+It left open the input-port hold buffers (2,878 against 500), the global-route margin's
+buffers on scan and register paths, and the flow's shift-mode timing of 8,022 endpoints
+against sign-off's 16,371, which release 1.2 closed.
 
 ## Release 1.0
 
@@ -120,7 +159,8 @@ commit c100ef3, with `signoff/pending` empty, which ended SIGNOFF PASS with 27 c
 passed, and `signoff run --release` on it passed (signoff-6r). Its figures are in
 `runs/route-4.rst` and in the table above. It stays buildable from its commit: in a clean
 clone, `git checkout c100ef3`, link `build/` to an empty folder, and run
-`make signoff NUM_THREADS=8`. Its testbench and macro models are those of release 1.1.
+`make signoff NUM_THREADS=8`. Its testbench and macro models are those of releases 1.1 and
+1.2.
 
 **RTL freeze:** the RTL is frozen at commit ee28165. An RTL change needs a reason from a
 report, a review finding or a failing test.
@@ -149,6 +189,7 @@ builds of the same commit give the same databases.
 | `make ci` | The test command of CI: testbench, coverage and mutants in signoff, four-state check, flow through global placement with the floorplan check, early sign-off, and the own checks on planted faults |
 | `make signoff` | Everything from a clean checkout to GDS, the whole `signoff run` and the project's own checks; `SIGNOFF_RECORD=--record` renews `runs/signoff.csv` |
 | `make hold-report`, `make hold-loss` | The hold buffers by stage and class, and the hold slack lost after global route against sign-off (run with `make signoff`) |
+| `make spare-report` | The spare islands by place and cell type, and the largest distance from a placed logic cell to an island (run with `make signoff`) |
 
 ## Documents
 
