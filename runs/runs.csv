@@ -46,5 +46,5 @@ spares-1,341fd52,placement,35.4,0,,,,,47487,spare islands after global placement
 decap-1,395b111,finish,15.8,0,7.6,,0,7377.9,54190,decap before detailed route on the signoff-8 global route: 14418 cells 2183.6 um2 (clock 1286.4 ranks 167.0 macro pin edges 730.2); 0 router violations in 2346 s (2521 s); checker markers 530 as in signoff-8
 shift-1,d5bf8ec,tree shift step,107.5,0,9.8,,,,,signoff-8 tree database with the clock gates' open-gate arc unconditional: shift mode times 16838 setup and 16371 hold endpoints (8329 and 8022 before); 27 shift hold buffers (0 before); the old libraries stop the step below sign-off's count
 signoff-9,9b12b39,whole sign-off,12.0,0,7.7,0,0,7486.6,55014,release 1.2 clean build with spare islands (714 cells in 26) and decap (14357 cells 2174.7 um2) and shift mode on every endpoint: SIGNOFF PASS 27 passed; every own check passes; hold buffers 4654 (4589 in signoff-8); shift setup 38.7 ps; port skew 47.9 ps SS; corridor 186.7 ps; 62.25 mW
-signoff-9b,9b12b39,ECO,17.3,0,7.7,0,0,,,second clean build of the same commit to the ECO database: every checkpoint to 5_eco.odb equal to signoff-9
+signoff-9b,9b12b39,finish,17.3,0,7.7,0,0,,,second clean build of the same commit: every checkpoint to 6_final.odb and 6_final.def equal to signoff-9; GDS differs only in date stamps
 signoff-9r,9b12b39,release sign-off,12.0,0,7.7,0,0,7486.6,55014,signoff run --release on the signoff-9 layout: SIGNOFF PASS 28 passed; record 19 of 19

@@ -111,16 +111,18 @@ to spare at global route.
 4. Repeatability
 ================
 
-Build signoff-9b stopped after the ECO. Every checkpoint of the two builds from ``1_synth.v``
-to ``5_eco.odb``, ``3_2_spares.odb`` and ``5_decap.odb`` among them, is byte for byte the
-same, and the routed SPEF differs only in its date line. The two detailed routes ran at the
+Build signoff-9b stopped after the ECO, and its finish stage ran alone once signoff-9 had
+ended. Every checkpoint of the two builds from ``1_synth.v`` to ``6_final.odb`` and
+``6_final.def``, ``3_2_spares.odb`` and ``5_decap.odb`` among them, is byte for byte the same.
+The routed SPEF differs only in its date line, and the GDS only in the date stamps of its 176
+library and structure headers. The two detailed routes ran at the
 same time (about 21 GB each), and the finish stage of signoff-9 was held stopped for two
 minutes until the router of signoff-9b had ended, so that the two never shared the memory.
 
 5. Not checked
 ==============
 
-The finish stage and the views of signoff-9b were not run. The capacitance and leakage of
+The views of signoff-9b were not built. The capacitance and leakage of
 the decap and the dynamic supply drop are not analysed (floorplan document, section 7). No
 functional change was made with the spares. The loss of 64 ps on the worst shift path and the
 317.5 ps net were not diagnosed.

@@ -38,7 +38,7 @@ listed in `runs/runs.csv`, and the record of this one is `runs/signoff-9.rst`.
 | Four-state, control outputs after reset | no X | 0 unknown in 13,944 core samples, RTL and both netlists | signoff-9, `make fourstate-final` |
 | Hand-off views against the final database | equal within the stated tolerances | 2,534 LEF pins equal; 110 sampled late and early Liberty arcs within bounds at SS, TT and FF; SDC slack equal at all 2,532 ports in both modes; every spare and decap cell in the netlist views | signoff-9, `make check-views` |
 | Spare islands | every placed logic cell within 55 um of an island | 26 islands complete, largest distance 32.6 um | signoff-9, `make spare-report` |
-| Repeatable build | two builds give the same databases | every checkpoint to the ECO equal | signoff-9 and signoff-9b |
+| Repeatable build | two builds give the same databases | every checkpoint to the final database and DEF equal, the GDS but for its date stamps | signoff-9 and signoff-9b |
 
 Routed figures rest on typical-only SRAM views with a 10% derate and on the macros' stated
 power, so timing, power and drop are estimates. The routed layout and the congestion map of
@@ -52,8 +52,8 @@ Release 1.2 is the routed database of run signoff-9: `make signoff` on a clean c
 commit 9b12b39, with `signoff/pending` empty. It ended **SIGNOFF PASS** with 27 checks
 passed, and every own check of the make passed. `signoff run --release` on the same layout
 ended SIGNOFF PASS with 28 checks passed, the recorded figures among them (signoff-9r). A
-second clean build of the same commit (signoff-9b) gave the same databases up to the ECO. The
-commits after 9b12b39 change only records, documents and the wording of the audit report, so
+second clean build of the same commit (signoff-9b) gave the same databases and DEF, and a GDS
+that differs only in its date stamps. The commits after 9b12b39 change only records, documents and the wording of the audit report, so
 `make signoff` on them rebuilds the same layout. The RTL (frozen at ee28165), the testbench,
 the macro models and the port contract of the SDC are those of release 1.1. The release
 readies the routed database for a later functional change made in the metal layers alone:
@@ -122,8 +122,6 @@ Open, inside the sign-off limits:
 - The first-rank inputs' 4 ps class margin at global route still rests on the tree stage's
   10 ps repair, and the 18 ps margin still puts most of the scan and register hold buffers in
   at global route, as in release 1.1.
-- The finish stage and views of the second build were not run, so the GDS of signoff-9 was
-  not compared with a second one.
 
 ## Release 1.1
 
