@@ -564,6 +564,11 @@ power grid uses M1 and M2 rails, M5 straps and M8 and M9 straps, and leaves M6 a
 bus and signals. Signals route on M2 to M7. The floorplan document gives the sizes that the
 first synthesis fixed.
 
+The routed layout is ready for a functional change in the metal layers alone. Islands of
+spare gates and scan flops stand in both channels and both strips, within 55 um of every
+placed logic cell, and decap fills free sites beside the clock tree, the two ranks and the
+macros' pin edges (floorplan document, sections 7 and 8).
+
 10. Budgets
 ===========
 
