@@ -74,7 +74,11 @@ bound of the reset input, which in shift mode bypasses the synchronizer. In sign
 same bound gave the worst shift path too, at +102.9 ps into ``u_engine.op_read_q[0]``. The
 reason for the 64 ps loss on that path was not traced. The worst signal slew, 317.5 ps at SS
 against the limit of 320 ps, is on the net from the placement buffer ``place13855``
-(``BUFx6f``, channel 2) to four loads in channel 1 across column C. The first rank stands
+(``BUFx6f``, channel 2) to four loads in channel 1 across column C. The cells of that net
+stand where they stood in signoff-8, but its route is 232.7 um long (M3 117.4, M5 46.5, M7
+31.0, M4 25.8 um and the rest on M2 and M6), against 141.9 um on M2 to M4 in signoff-8: it
+now runs north to the end of column C and back. Why global routing took that detour was not
+traced. The first rank stands
 -47.9 to -1.4 ps from the mean at SS, the second rank +16.0 to +43.5 ps, and the macro clocks
 39.9 to 63.1 ps ahead of the mean. The clock report of the shift mode now reaches every one
 of the 6,572 ``core_clk`` sinks, where that of signoff-8 left 3,569 without an arrival.
@@ -125,4 +129,4 @@ minutes until the router of signoff-9b had ended, so that the two never shared t
 The views of signoff-9b were not built. The capacitance and leakage of
 the decap and the dynamic supply drop are not analysed (floorplan document, section 7). No
 functional change was made with the spares. The loss of 64 ps on the worst shift path and the
-317.5 ps net were not diagnosed.
+detour of the 317.5 ps net were not traced to their cause.

@@ -115,8 +115,9 @@ Open, inside the sign-off limits:
 - Input-port hold buffers stand at 2,976 against the 500 aimed at in release 1.1, for the
   cause given there (`runs/cts-7.rst`).
 - The worst signal slew is 317.5 ps at SS against the 320 ps limit (286.8 ps in release
-  1.1), on a placement-repair net from channel 2 to channel 1 across column C. It was not
-  diagnosed.
+  1.1), on a placement-repair net from channel 2 to channel 1 across column C whose route
+  detours to the north end of column C (232.7 um against 141.9 um in release 1.1, with the
+  same cell places). Why global routing took the detour was not traced.
 - The worst shift-mode setup path, from `core_rst_n` under its one-period bound, fell from
   +102.9 to +38.7 ps. It was not traced.
 - The first-rank inputs' 4 ps class margin at global route still rests on the tree stage's
