@@ -48,3 +48,4 @@ shift-1,d5bf8ec,tree shift step,107.5,0,9.8,,,,,signoff-8 tree database with the
 signoff-9,9b12b39,whole sign-off,12.0,0,7.7,0,0,7486.6,55014,release 1.2 clean build with spare islands (714 cells in 26) and decap (14357 cells 2174.7 um2) and shift mode on every endpoint: SIGNOFF PASS 27 passed; every own check passes; hold buffers 4654 (4589 in signoff-8); shift setup 38.7 ps; port skew 47.9 ps SS; corridor 186.7 ps; 62.25 mW
 signoff-9b,9b12b39,finish,17.3,0,7.7,0,0,,,second clean build of the same commit: every checkpoint to 6_final.odb and 6_final.def equal to signoff-9; GDS differs only in date stamps
 signoff-9r,9b12b39,release sign-off,12.0,0,7.7,0,0,7486.6,55014,signoff run --release on the signoff-9 layout: SIGNOFF PASS 28 passed; record 19 of 19
+grt-9t,f42a2e9,global route,0.8,0,4.0,0,,,,trial through global route with the spare islands: slack as signoff-9 but straight corridor guides on 2228 nets (2176 corridor and 52 spare tie nets taken as corridor for being dont_touch); fixed in 9b12b39

@@ -14,6 +14,14 @@ ECO database at the same time (signoff-9b). The build took 2 hours 5 minutes.
 1. Stages
 =========
 
+A trial of commit f42a2e9 (spares merged, no decap stage yet) was built through global
+routing first, at 8 threads from the release 1.1 synthesis (run grt-9t). It reached the same
+slack as the build below, but printed ``route: straight guides on 2228 corridor nets``, 52
+more than the corridor has. The spare tie nets are dont_touch, and the tree and routing
+stages took every dont_touch net for a corridor net and gave it straight M6 guides. Commit
+9b12b39 leaves spare cells and nets out of the held objects, and the build below gave
+straight guides to 2,176 nets.
+
 Synthesis on the new libraries gave the netlist of release 1.1 byte for byte, and the global
 placement equals that of signoff-8. From there the stage lines read::
 
