@@ -118,7 +118,7 @@ Bits        Field    Meaning
 ==========  =======  ========================================================
 
 3.2 Membership command word
---------------------------
+---------------------------
 
 ==========  =======  ========================================================
 Bits        Field    Meaning

@@ -59,16 +59,16 @@ mask). The 64x64 register file has a read port and a write port with a write mas
 macro has only a typical Liberty view, so its timing carries a 10% derate and every figure
 that rests on it is an estimate.
 
-==================  ====================  =====  ===================================  ==================================
-Table               Macro                 Count  Instances                            Address
-==================  ====================  =====  ===================================  ==================================
-Records             ``fakeram_256x128``   2      ``u_engine/u_record_bank{0,1}``      record r in bank r[0] at r[8:1]
-Member lists        ``fakeram_256x128``   2      ``u_engine/u_member_bank{0,1}``      as records
-Statistics          ``fakeram_256x64``    2      ``u_stats/u_bank{0,1}``              as records
-QP map              ``fakeram_256x64``    2      ``u_qpmap/u_bank{0,1}``              QP q in bank q[2] at q[10:3]
-Event buffer        ``fakeregfile_64x64`` 1      ``u_intake/u_event_buffer``          FIFO
-Command buffer      ``fakeregfile_64x64`` 1      ``u_membership/u_command_buffer``    FIFO
-==================  ====================  =====  ===================================  ==================================
+==================  ======================  =====  ===================================  ==================================
+Table               Macro                   Count  Instances                            Address
+==================  ======================  =====  ===================================  ==================================
+Records             ``fakeram_256x128``     2      ``u_engine/u_record_bank{0,1}``      record r in bank r[0] at r[8:1]
+Member lists        ``fakeram_256x128``     2      ``u_engine/u_member_bank{0,1}``      as records
+Statistics          ``fakeram_256x64``      2      ``u_stats/u_bank{0,1}``              as records
+QP map              ``fakeram_256x64``      2      ``u_qpmap/u_bank{0,1}``              QP q in bank q[2] at q[10:3]
+Event buffer        ``fakeregfile_64x64``   1      ``u_intake/u_event_buffer``          FIFO
+Command buffer      ``fakeregfile_64x64``   1      ``u_membership/u_command_buffer``    FIFO
+==================  ======================  =====  ===================================  ==================================
 
 Each wrapper holds its macro as instance ``u_macro``. The project keeps its own behavioural
 model of each macro type in ``models/``, matching the macros' LEF pins, because the kit's
@@ -471,21 +471,21 @@ address index[8:1]) and ``command_write_data[63:0]``, answering
 8.4 Membership manager
 ----------------------
 
-======================  ====  ==================================================================
-Port                    Dir   Function
-======================  ====  ==================================================================
-mbr_valid, mbr_data     in    Command port
-mbr_ready               out   Registered. The top ANDs it with the reset's inverse
-open                    in    Ready may rise only while open is high
-command_*               out   QP-map command port (section 8.3)
-member_valid/ready      out   Operation to the engine, with member_leave, member_record[8:0],
-                              member_slot[2:0] (leave), member_qp[10:0], member_weight[3:0]
-member_done             in    One-cycle outcome pulse, with member_accepted and
-                              member_done_slot[2:0]
-qpread_valid/ready      in    Indirect QP-map read of word qpread_index[8:0]
-qpread_done             out   One-cycle pulse with qpread_data[63:0]
-rejected_commands[31:0] out   Counter of the counter word
-======================  ====  ==================================================================
+=======================  ====  ==================================================================
+Port                     Dir   Function
+=======================  ====  ==================================================================
+mbr_valid, mbr_data      in    Command port
+mbr_ready                out   Registered. The top ANDs it with the reset's inverse
+open                     in    Ready may rise only while open is high
+command_*                out   QP-map command port (section 8.3)
+member_valid/ready       out   Operation to the engine, with member_leave, member_record[8:0],
+                               member_slot[2:0] (leave), member_qp[10:0], member_weight[3:0]
+member_done              in    One-cycle outcome pulse, with member_accepted and
+                               member_done_slot[2:0]
+qpread_valid/ready       in    Indirect QP-map read of word qpread_index[8:0]
+qpread_done              out   One-cycle pulse with qpread_data[63:0]
+rejected_commands[31:0]  out   Counter of the counter word
+=======================  ====  ==================================================================
 
 8.5 Rate engine
 ---------------

@@ -1,6 +1,6 @@
-==========================================
+===========================================
 closure-1: tree, corridor and margin trials
-==========================================
+===========================================
 
 The trials below ran in a work copy on the placed and scanned database of the frozen netlist
 (RTL of ee28165, flow of f9fa99e up to placement), one change at a time, and were judged on
@@ -29,20 +29,20 @@ its driver, and the leaf balance step had put two buffers in front of that whole
 The trials, with the port-register spread of the tree stage (placement parasitics; signoff-3's
 tree read 40.1 ps there and 57.1 ps once routed):
 
-=====  ==============================================================  =========  ==============
-Trial  Change                                                          Port skew  Outside window
-=====  ==============================================================  =========  ==============
-cts-1  Every flop on a mixed tree net to a leaf of its own (237 nets);  70.0 ps    128
+=====  ===============================================================  =========  ==============
+Trial  Change                                                           Port skew  Outside window
+=====  ===============================================================  =========  ==============
+cts-1  Every flop on a mixed tree net to a leaf of its own (237 nets);   70.0 ps    128
        late gates clocked one to three levels up
-cts-2  Only flops over 15 um from their driver to a leaf of their      60.3 ps    81
+cts-2  Only flops over 15 um from their driver to a leaf of their       60.3 ps    81
        own (50 nets); no gate moves
-cts-3  cts-2, and latency buffers above gates over 20 ps late          40.9 ps    0
+cts-3  cts-2, and latency buffers above gates over 20 ps late           40.9 ps    0
        taken out (3 buffers)
-cts-4  cts-3, and late gates one level up where the driver is near     40.9 ps    0
+cts-4  cts-3, and late gates one level up where the driver is near      40.9 ps    0
        (no gate qualified)
-cts-5  cts-4, and leaf balance buffers in front of the flops of a      25.8 ps    0
+cts-5  cts-4, and leaf balance buffers in front of the flops of a       25.8 ps    0
        mixed net alone, not the whole net
-=====  ==============================================================  =========  ==============
+=====  ===============================================================  =========  ==============
 
 In cts-1 the extra level made the beat trees 26 ps later still, and moving a gate up several
 levels put it on long trunk wires (77 ps slew at a gate's clock pin). In cts-3 the intake and

@@ -1,6 +1,6 @@
-==========================================
+============================================
 mutants-1: mutant baseline on the Yosys form
-==========================================
+============================================
 
 The first mutant check stopped before any mutant::
 

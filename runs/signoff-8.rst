@@ -1,6 +1,6 @@
-==============================================
+=================================================
 signoff-8: release 1.1 with hold margins by class
-==============================================
+=================================================
 
 ``make -k signoff NUM_THREADS=8 SIGNOFF_RECORD=--record`` ran on a clean clone of commit
 649c89a, with ``signoff/pending`` empty. The commit differs from that of signoff-7 only in
