@@ -186,3 +186,4 @@ test-audit: $(DESIGN_DIR)/1_synth.v $(LIB_DIR)/contents.sha256
 -include flow/backend.mk
 -include flow/reports.mk
 include flow/checks.mk
+include flow/eco.mk

@@ -10,7 +10,7 @@ PYTHON_EXE      ?= python3
 
 export PYTHON_EXE
 
-.PHONY: scan cts global-route decap route eco finish views clock-report test-clock-report
+.PHONY: scan cts global-route decap route repair finish views clock-report test-clock-report
 
 # Runs one OpenROAD stage script, keeps its log and its time.
 # Arguments: script, log name, environment, extra openroad options
@@ -117,7 +117,7 @@ eco_INPUTS   := $(BACKEND_SETUP) flow/eco.tcl $(BACKEND_SDC) $(DESIGN_DIR)/5_rou
 eco_SETTINGS := $(BACKEND_THREADS)
 $(eval $(call stage,eco))
 
-eco: $(DESIGN_DIR)/5_eco.odb
+repair: $(DESIGN_DIR)/5_eco.odb
 
 $(DESIGN_DIR)/5_eco.odb: $(STAMP_DIR)/eco.stamp
 	$(call backend_run,flow/eco.tcl,5_eco_extract,ECO_STEP=extract SIGNOFF_MODE=func)
