@@ -124,16 +124,33 @@ Bits        Field    Meaning
 Bits        Field    Meaning
 ==========  =======  ========================================================
 [31:30]     op       0 join, 1 leave, 2 and 3 reserved (rejected)
-[29:21]     record   Record to join (join only), 0 to 511
+[29:21]     record   Record to join, or for a leave in revision 1.3 the record to leave, 0 to 511
 [20:17]     weight   Member weight 1 to 15 (join only), 0 is rejected
 [16:11]              Ignored
 [10:0]      qp       QP number
 ==========  =======  ========================================================
 
 A join is rejected when the QP is already a member of any record, when the weight is 0 or
-when the record has eight members. A leave is rejected when the QP is a member of no record.
-A leave removes the QP from the record that the QP map names, whatever the record field
-holds. Every rejected command is counted (section 5.5) and changes nothing else.
+when the record has eight members. Every rejected command is counted (section 5.5) and
+changes nothing else.
+
+The leave rule differs between the two revisions of the block in the table below. The
+revision 1.3 rule lets software refuse a stale or mistargeted leave rather than apply it to
+another record. In both revisions the rule is checked against the QP-map word that the
+command reads, so a leave is accepted or rejected at the same point of the command and an
+accepted leave keeps its timing.
+
+==================  ===========================================================================
+Revision            A leave is rejected when
+==================  ===========================================================================
+Base (1.0 to 1.2)   the QP is a member of no record. An accepted leave removes the QP from the
+                    record that the QP map names, whatever the record field holds.
+1.3 (ECO)           the QP is a member of no record, or the record field differs from the
+                    record that the QP map names for the QP in any of its nine bits.
+==================  ===========================================================================
+
+Joins, QP-map reads, the rate engine and the ports are the same in both revisions. The
+integration notes, section 10, say how software tells the revisions apart.
 
 3.3 Rate beat
 -------------

@@ -580,3 +580,86 @@ output and 1.0 ns for AHB-Lite, and 2.5 ns for every port in ``shift`` mode. A p
 is ``BUFx2_ASAP7_75t_R`` and a port load is 5 fF. Registers on port paths, the 2,176
 pass-through flops among them, are clocked within the kit's port-skew window of the mean, so
 the clock tree is balanced across the whole width of the die.
+
+11. Revision 1.3: record check on a leave
+=========================================
+
+Revision 1.3 rejects a leave whose record field differs from the record that the QP map
+names for its QP (interface specification, section 3.2). It is built as a change in the metal
+layers alone on the release 1.2 layout, from spare cells, so every base cell keeps its place
+and its master.
+
+11.1 Change in the RTL
+----------------------
+
+In ``ccr_membership`` the leave term of the rejection gains the record comparison::
+
+    leave_bad = op_q[0] & (~entry_valid | (entry[14:6] != record_q))
+
+Here ``entry`` is the QP's 16-bit entry of the QP-map word held in ``word_q`` and
+``record_q`` is the command's record field. Both hold their values from the ``CHECK`` state,
+where ``reject`` is used, so the decision falls in the same cycle as before. A rejected
+leave goes from ``CHECK`` back to ``IDLE`` and enables the counter's clock gate, exactly as a
+leave of an unmapped QP does. ``member_record`` still loads in ``CHECK``, as it does for every
+rejected command, and no other unit sees it while ``member_valid`` is low.
+
+11.2 Nets read in the layout
+----------------------------
+
+The nets are found from register and instance names, by walking back from the register
+pins. The ECO script stops if a cell on the way is not of the kind given below.
+
+The table below lists the nets that the change reads. Names are those of the release 1.2
+database, which every build of that release reproduces.
+
+=========================  ==========================================================  =============================
+Signal                     Found as                                                     Nets
+=========================  ==========================================================  =============================
+Entry record bit, leave    Output of the OAI21 on input B1 of the AOI22 that drives     ``_19574_``, ``_19570_``,
+(inverted)                 ``member_record[i]``/D. It gives NOT(``op_q[0]`` AND         ``_19566_``, ``_19562_``,
+                           entry bit 6+i). Its B input is traced back to ``op_q[0]``.   ``_19558_``, ``_19554_``,
+                                                                                        ``_19550_``, ``_19546_``,
+                                                                                        ``_37821_`` (bits 0 to 8)
+Record field bit           QN of ``record_q[i]``, which is NOT(field bit i)             ``_01130_`` to ``_01137_``,
+(inverted)                                                                              ``_00444_`` (bits 0 to 8)
+Entry valid                Input of the inverter that drives input A2 of the AO21       ``_19650_``
+                           that gives ``reject``. That AO21 drives input B2 of the
+                           AO221 on the enable of ``u_rejected_gate``, and its A1 is
+                           traced back to ``op_q[0]``.
+=========================  ==========================================================  =============================
+
+For a leave the first input is the inverted entry bit, so an XNOR of it with the inverted
+field bit is high where the two bits agree. For a join the first input is high and the
+comparison is ignored, since the AO21 takes the leave term only with ``op_q[0]`` high.
+
+11.3 Logic added
+----------------
+
+The change uses 13 spare cells, all RVT, and adds no cell. Each spare is taken from the
+island nearest to the cells that it connects, and its inputs move from the island's tie net
+to the nets below.
+
+==================  ========  ====================================================  =========================
+Function            Cells     Inputs                                                Output net
+==================  ========  ====================================================  =========================
+Bit match           9 XNOR2   Entry record bit and record field bit, both inverted  ``eco_record_match[i]``
+Match, bits 0-3     1 AND4    ``eco_record_match[3:0]``                             ``eco_record_match_low``
+Match, bits 4-7     1 AND4    ``eco_record_match[7:4]``                             ``eco_record_match_high``
+Valid and matching  1 AND4    Both matches, ``eco_record_match[8]``, entry valid    ``eco_leave_member``
+Leave refused       1 INV     ``eco_leave_member``                                  ``eco_leave_refused``
+==================  ========  ====================================================  =========================
+
+``eco_leave_refused`` replaces the inverted entry-valid net on input A2 of the ``reject``
+AO21, which is the only pin that moves off a base net. The inverted entry-valid net keeps its
+other load, the join term. The new path adds four gate stages between the QP-map word and
+two endpoints, the counter's clock-gate enable and the state register of the membership
+manager.
+
+11.4 Layout
+-----------
+
+The touched nets, 20 base nets, 13 new nets and the tie nets of the islands used, are
+routed again on M2 to M5 alone, while every other net is held as it was. M6 to M9 and their
+vias keep their shapes, so the corridor, the clock trunks and the supply straps are those of
+release 1.2. The ECO script, its steps and the sign-off of the revision are given in the
+integration notes, section 10.

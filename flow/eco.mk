@@ -64,3 +64,84 @@ eco-bench: $(ECO_SRC)/contents.sha256
 
 eco-function: $(ECO_SRC)/contents.sha256
 	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/eco_function
+
+# ------------------------------------------------------------------
+# ECO on the routed base
+# ------------------------------------------------------------------
+
+# The ECO reads the base's final database and writes its own under the ECO
+# folder, so the base checkpoints stay as built.
+ECO_SCRIPT := eco/leave_record.tcl
+ECO_MODES  := func shift
+ECO_RUN    := RESULTS_DIR=$(ECO_DIR) REPORTS_DIR=$(ECO_DIR)/reports ECO_BASE=$(DESIGN_DIR)/6_final.odb \
+              SDC_FILE=$(BACKEND_SDC) VIEWS_DIR=$(ECO_DIR)/views
+
+eco_revision_INPUTS   := $(BACKEND_SETUP) $(ECO_SCRIPT) flow/stream_gds.py $(DESIGN_DIR)/6_final.odb
+eco_revision_SETTINGS := $(BACKEND_THREADS) | $(PYTHON_EXE)
+$(eval $(call stage,eco_revision))
+
+# Runs one step of the ECO script. Arguments: step, extra environment
+define eco_step
+	@mkdir -p $(ECO_DIR)/logs $(ECO_DIR)/reports
+	@start=$$(date +%s); \
+	$(ECO_RUN) ECO_STEP=$(1) $(2) $(OPENROAD) -threads $(BACKEND_THREADS) -no_init -no_splash -exit $(ECO_SCRIPT) \
+	    > $(ECO_DIR)/logs/eco_$(1)$(3).log 2>&1 || \
+	    { grep -v 'STA-1212\|STA-1111\|STA-1140' $(ECO_DIR)/logs/eco_$(1)$(3).log | tail -30; exit 1; }; \
+	grep '^leave_record:' $(ECO_DIR)/logs/eco_$(1)$(3).log; \
+	echo "eco_$(1)$(3): $$(( $$(date +%s) - start )) s" | tee -a $(ECO_DIR)/reports/eco_times.txt
+endef
+
+$(ECO_DIR)/6_final.gds: $(STAMP_DIR)/eco_revision.stamp
+	@rm -f $(ECO_DIR)/6_final.* $(ECO_DIR)/eco_*
+	$(call eco_step,edit)
+	$(call eco_step,route)
+	$(call eco_step,final)
+
+$(ECO_DIR)/6_final.odb $(ECO_DIR)/6_final.def: $(ECO_DIR)/6_final.gds
+
+# The ECO's views, built by the base's targets on the ECO folder
+ECO_MAKE := $(MAKE) --no-print-directory DESIGN_DIR=$(ECO_DIR) ECO_REVISION=1
+
+eco: $(ECO_DIR)/6_final.gds $(ECO_DIR)/1_synth.v
+	@$(ECO_MAKE) views
+	$(foreach mode,$(ECO_MODES),$(call eco_step,timing,SIGNOFF_MODE=$(mode),_$(mode))
+	)
+
+# The picture of the spares and nets that the change used, for doc/img
+.PHONY: eco-image
+eco-image: $(ECO_DIR)/6_final.gds
+	@mkdir -p $(ECO_DIR)/logs $(ECO_DIR)/reports
+	@rm -f $(ECO_DIR)/reports/eco_leave_record*.png
+	@$(ECO_RUN) ECO_STEP=picture QT_QPA_PLATFORM=offscreen timeout 300 \
+	    $(OPENROAD) -gui -no_init -no_splash -no_settings $(ECO_SCRIPT) > $(ECO_DIR)/logs/eco_picture.log 2>&1 || \
+	    { tail -5 $(ECO_DIR)/logs/eco_picture.log; exit 1; }
+	@cp $(ECO_DIR)/reports/eco_leave_record.png $(ECO_DIR)/reports/eco_leave_record_zoom.png doc/img/ || \
+	    { tail -5 $(ECO_DIR)/logs/eco_picture.log; exit 1; }
+	@ls doc/img/eco_leave_record*.png
+
+# ------------------------------------------------------------------
+# Sign-off of the ECO revision
+# ------------------------------------------------------------------
+
+.PHONY: eco-signoff eco-signoff-run eco-own-signoff
+
+eco-signoff-run: $(ECO_SRC)/contents.sha256 $(ECO_DIR)/1_synth.v $(ECO_DIR)/6_final.gds
+	$(SIGNOFF) run $(ECO_CONFIG) -j $(NUM_THREADS) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/$(ECO_NAME)
+
+# The own checks of the base, on the ECO layout. Hold buffers are still
+# given to the base stage that first held them.
+ECO_OWN_CHECKS := fourstate-final scanshift check-views clock-report hold-report corridor-report spare-report
+
+eco-own-signoff: eco
+	@$(ECO_MAKE) -k $(ECO_OWN_CHECKS) \
+	    HOLD_STAGES="cts_repair:$(DESIGN_DIR)/4_2_cts.odb cts_shift:$(DESIGN_DIR)/4_cts.odb global_route:$(DESIGN_DIR)/5_grt.odb" \
+	    CORRIDOR_SPEF=$(ECO_DIR)/views/$(DESIGN)_SS.spef
+
+eco-signoff: eco eco-signoff-run eco-own-signoff
+
+# make signoff signs off the base, then the ECO revision
+signoff: eco-signoff
+
+# CI: a patch that no longer applies, or a bench that fails on the
+# patched sources, fails the landing
+ci: eco-bench

@@ -27,10 +27,12 @@ hold-report: $(HOLD_ODB) $(foreach entry,$(HOLD_STAGES),$(lastword $(subst :, ,$
 # ------------------------------------------------------------------
 
 # Slew at every load of the rank-to-rank wires and their drivers, at SS
+CORRIDOR_SPEF ?= $(DESIGN_DIR)/5_route.spef
+
 .PHONY: corridor-report
 corridor-report: $(DESIGN_DIR)/6_final.odb
 	@mkdir -p $(LOG_DIR)
-	@CORRIDOR_ODB=$< CORRIDOR_SPEF=$(DESIGN_DIR)/5_route.spef CORRIDOR_SDC=constraints/$(DESIGN).sdc \
+	@CORRIDOR_ODB=$< CORRIDOR_SPEF=$(CORRIDOR_SPEF) CORRIDOR_SDC=constraints/$(DESIGN).sdc \
 	    $(OPENROAD) -threads 1 -no_init -no_splash -exit scripts/corridor_report.tcl > $(LOG_DIR)/corridor_report.log 2>&1 || \
 	    { grep -v 'STA-1212\|STA-1111\|STA-1140' $(LOG_DIR)/corridor_report.log | tail -20; exit 1; }
 	@grep '^corridor_report:' $(LOG_DIR)/corridor_report.log | tee $(REPORT_DIR)/corridor_report.txt
