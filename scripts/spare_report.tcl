@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------
-# spare_report.tcl    Spare islands, their contents and their reach
+# spare_report.tcl    Spare islands, their use and their reach
 # ------------------------------------------------------------------
 
 source flow/spare_plan.tcl
@@ -48,7 +48,7 @@ foreach inst [$block getInsts] {
     }
 }
 
-# A spare is ready when its inputs hang on a tie cell of its own island,
+# A spare is left when its inputs hang on a tie cell of its own island,
 # its output is open and a gate or tie is dont_touch. A flop takes D, SI
 # and SE from the island's tie-low cell and its clock from a net.
 proc tie_driver {net label} {
@@ -66,33 +66,114 @@ proc tie_driver {net label} {
     return ""
 }
 
-proc spare_fault {inst label} {
+proc driver_count {net} {
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            incr count
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} {
+            incr count
+        }
+    }
+    return $count
+}
+
+# State of one spare, left or used, with its faults and warnings.
+# A spare is used once a pin other than a flop's clock is on a net other
+# than its island's tie nets. The clock pins are on the tree from the
+# start. A used spare may keep an input tied on purpose (a NAND2 with one
+# input high is an inverter), so that only warns. An open input or a
+# second driver on its output net is a fault.
+proc spare_state {inst label} {
     set master [[$inst getMaster] getName]
     set flop [string match SDF* $master]
-    if {!$flop && ![$inst isDoNotTouch]} {
-        return "not dont_touch"
-    }
-    if {[string match TIE* $master]} {
-        return ""
-    }
+    set tie  [string match TIE* $master]
+
+    # Pins by connection
+    set signals {}
+    set tied    {}
+    set open    {}
+    set output  ""
+    set faults  {}
     foreach iterm [$inst getITerms] {
         set pin [[$iterm getMTerm] getName]
+        set net [$iterm getNet]
         if {[$iterm isInputSignal]} {
             if {$flop && $pin eq "CLK"} {
-                if {[$iterm getNet] eq "NULL"} {
-                    return "CLK open"
+                if {$net eq "NULL"} {
+                    lappend faults "CLK open"
                 }
-            } elseif {[tie_driver [$iterm getNet] $label] eq "" || ($flop && [tie_driver [$iterm getNet] $label] ne "lo")} {
-                return "$pin not tied"
+            } elseif {$net eq "NULL"} {
+                lappend open $pin
+            } elseif {[set level [tie_driver $net $label]] eq ""} {
+                lappend signals $pin
+            } else {
+                lappend tied $pin $level
             }
-        } elseif {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-            set net [$iterm getNet]
+        } elseif {[$iterm isOutputSignal] && $net ne "NULL" && !$tie} {
             if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]]} {
-                return "$pin in use"
+                set output $pin
+                set drivers [driver_count $net]
+                if {$drivers > 1} {
+                    lappend faults "$pin on a net of $drivers drivers"
+                }
             }
         }
     }
-    return ""
+
+    # Used
+    if {[llength $signals] || $output ne ""} {
+        foreach pin $open {
+            lappend faults "$pin open"
+        }
+        set warnings {}
+        set still_tied {}
+        foreach {pin level} $tied {
+            if {!$flop || $pin eq "D"} {
+                lappend still_tied "$pin $level"
+            }
+        }
+        if {$output eq ""} {
+            lappend warnings "inputs on signal nets, output drives nothing"
+        } elseif {[llength $still_tied]} {
+            lappend warnings "output drives a net while [join $still_tied {, }] still tied"
+        }
+        return [list used $faults $warnings]
+    }
+
+    # Left
+    if {!$flop && ![$inst isDoNotTouch]} {
+        lappend faults "not dont_touch"
+    }
+    if {!$tie} {
+        foreach pin $open {
+            lappend faults "$pin not tied"
+        }
+        if {$flop} {
+            foreach {pin level} $tied {
+                if {$level ne "lo"} {
+                    lappend faults "$pin not tied low"
+                }
+            }
+        }
+    }
+    return [list left $faults {}]
+}
+
+# Pins of a spare and their nets
+proc pin_nets {inst} {
+    set pairs {}
+    foreach iterm [$inst getITerms] {
+        if {!([$iterm isInputSignal] || [$iterm isOutputSignal])} {
+            continue
+        }
+        set net [$iterm getNet]
+        lappend pairs "[[$iterm getMTerm] getName]=[expr {$net eq "NULL" ? "-" : [plain_name $net]}]"
+    }
+    return [join [lsort $pairs] " "]
 }
 
 set regions [spare_regions $block]
@@ -173,6 +254,10 @@ puts "spare_report: $header"
 
 set centres {}
 set incomplete {}
+set left_counts [dict create]
+set used_spares {}
+set used_faults {}
+set warnings    {}
 set planned [spare_islands $block]
 set planned_labels {}
 foreach island $planned {
@@ -180,17 +265,29 @@ foreach island $planned {
     lappend planned_labels $label
     set expected [dict get $spare_mix $kind]
     set found [dict create]
+    set left  [dict create]
     set faults {}
     set insts [expr {[dict exists $members $label] ? [dict get $members $label] : {}}]
     set sum_x 0.0
     set sum_y 0.0
     foreach inst $insts {
         set base [regsub {_ASAP7_75t_R$} [[$inst getMaster] getName] ""]
-        set fault [spare_fault $inst $label]
-        if {$fault eq ""} {
+        lassign [spare_state $inst $label] state inst_faults inst_warnings
+        set name [plain_name $inst]
+        if {$state eq "used"} {
             dict incr found $base
+            lappend used_spares [list $name $label $base [pin_nets $inst]]
+            foreach fault $inst_faults {
+                lappend used_faults "$name $fault"
+            }
+            foreach warning $inst_warnings {
+                lappend warnings [list $name $warning]
+            }
+        } elseif {[llength $inst_faults]} {
+            lappend faults "$name [join $inst_faults {, }]"
         } else {
-            lappend faults "[plain_name $inst] $fault"
+            dict incr found $base
+            dict incr left $base
         }
         lassign [centre $inst] x y
         set sum_x [expr {$sum_x + $x}]
@@ -205,6 +302,8 @@ foreach island $planned {
             lappend missing "$base [expr {$count - $have}]"
         }
     }
+
+    dict set left_counts $label $left
 
     if {![llength $insts]} {
         set row [format "%-6s %-11s %8s %8s %6s" $label $region - - -]
@@ -223,7 +322,17 @@ foreach island $planned {
         lassign [centre $inst] x y
         set radius [expr {max($radius, abs($x - $centre_x) + abs($y - $centre_y))}]
     }
-    lappend centres [list $label $centre_x $centre_y]
+
+    # Only an island with a gate or flop left serves a later change
+    set usable 0
+    dict for {base count} $left {
+        if {![string match TIE* $base]} {
+            incr usable $count
+        }
+    }
+    if {$usable} {
+        lappend centres [list $label $centre_x $centre_y]
+    }
 
     set row [format "%-6s %-11s %8.2f %8.2f %6.2f" $label [region_of $centre_x] \
                  [microns $centre_x] [microns $centre_y] [microns $radius]]
@@ -252,6 +361,81 @@ dict for {label insts} $members {
             incr flops
         }
     }
+}
+
+# ------------------------------------------------------------------
+# Used spares
+# ------------------------------------------------------------------
+
+puts "spare_report: used spares, [llength $used_spares]"
+if {[llength $used_spares]} {
+    puts [format "spare_report: %-22s %-6s %-8s %s" spare island master nets]
+}
+foreach spare $used_spares {
+    lassign $spare name label base nets
+    puts [format "spare_report: %-22s %-6s %-8s %s" $name $label $base $nets]
+}
+foreach warning $warnings {
+    lassign $warning name detail
+    puts [format "spare_report: WARN  %-18s %s" $name $detail]
+}
+
+# ------------------------------------------------------------------
+# Spares left
+# ------------------------------------------------------------------
+
+set header [format "%-6s" island]
+foreach column $columns {
+    append header [format " %5s" $column]
+}
+append header [format " %5s %5s" left used]
+puts "spare_report: spares left by island and type"
+puts "spare_report: $header"
+
+set used_by_type [dict create]
+foreach spare $used_spares {
+    dict incr used_by_type [lindex $spare 2]
+}
+set used_by_island [dict create]
+foreach spare $used_spares {
+    dict incr used_by_island [lindex $spare 1]
+}
+
+set left_by_type [dict create]
+set left_total 0
+foreach label $planned_labels {
+    set left [dict get $left_counts $label]
+    set row [format "%-6s" $label]
+    set sum 0
+    foreach {base column} $short_names {
+        set count [expr {[dict exists $left $base] ? [dict get $left $base] : 0}]
+        append row [format " %5d" $count]
+        dict incr left_by_type $base $count
+        incr sum $count
+    }
+    set used [expr {[dict exists $used_by_island $label] ? [dict get $used_by_island $label] : 0}]
+    append row [format " %5d %5d" $sum $used]
+    puts "spare_report: $row"
+    incr left_total $sum
+}
+
+set header [format "%-6s" state]
+foreach column $columns {
+    append header [format " %5s" $column]
+}
+append header [format " %5s" all]
+puts "spare_report: spares by type"
+puts "spare_report: $header"
+foreach {state counts} [list used $used_by_type left $left_by_type] {
+    set row [format "%-6s" $state]
+    set sum 0
+    foreach {base column} $short_names {
+        set count [expr {[dict exists $counts $base] ? [dict get $counts $base] : 0}]
+        append row [format " %5d" $count]
+        incr sum $count
+    }
+    append row [format " %5d" $sum]
+    puts "spare_report: $row"
 }
 
 # ------------------------------------------------------------------
@@ -288,11 +472,17 @@ foreach inst [$block getInsts] {
 # ------------------------------------------------------------------
 
 puts [format "spare_report: %d spare cells (%d flops) in %d islands, %.2f%% of %d placed logic cells" \
-          $total $flops [llength $centres] [expr {100.0 * $total / max($logic, 1)}] $logic]
+          $total $flops [dict size $members] [expr {100.0 * $total / max($logic, 1)}] $logic]
+puts [format "spare_report: %d spares used, %d left, %d islands with a gate or flop left" \
+          [llength $used_spares] $left_total [llength $centres]]
 result [expr {[llength $incomplete] == 0 && [llength $unplanned] == 0}] islands \
     [expr {[llength $incomplete] || [llength $unplanned]
            ? "[llength $incomplete] of [llength $planned] incomplete: [lrange $incomplete 0 2] [expr {[llength $unplanned] ? "unplanned $unplanned" : ""}]"
            : "[llength $planned] of [llength $planned] complete"}]
+result [expr {[llength $used_faults] == 0}] used \
+    [expr {[llength $used_faults]
+           ? "[llength $used_faults] faults in [llength $used_spares] used spares: [join [lrange $used_faults 0 3] {, }]"
+           : "[llength $used_spares] used, none with an input open or a second driver"}]
 lassign $farthest distance name x y
 result [expr {[llength $centres] > 0 && [microns $distance] <= $distance_limit}] distance \
     [format "largest %.1f um against %.1f um, from %s at (%.1f, %.1f)" \
