@@ -136,8 +136,9 @@ endef
 spare-report: $(SPARE_ODB)
 	$(call spare_report,$<)
 
-# A copy of the placed database with one island removed, which the report
-# must reject
+# Copies of the placed database that the report must reject: one without
+# island i07, one with a used spare's input open and another's output on
+# a driven net
 SPARE_PLANTED_DIR := $(DESIGN_DIR)/tests/spare_report
 
 test-spare-report: $(DESIGN_DIR)/3_place.odb
@@ -152,6 +153,17 @@ test-spare-report: $(DESIGN_DIR)/3_place.odb
 	@grep "FAIL  islands" $(LOG_DIR)/test_spare_report.log || \
 	    { tail -5 $(LOG_DIR)/test_spare_report.log; echo "test-spare-report: FAIL, the check stopped without a verdict"; exit 1; }
 	@echo "test-spare-report: PASS, the placement without island i07 was rejected"
+	@PLANT_FROM=$< PLANT_TO=$(SPARE_PLANTED_DIR)/faulty_use.odb \
+	    $(OPENROAD) -no_init -no_splash -exit tests/cases/spare_report/plant_faulty_use.tcl \
+	    > $(LOG_DIR)/test_spare_report_use_plant.log 2>&1 || { tail -20 $(LOG_DIR)/test_spare_report_use_plant.log; exit 1; }
+	@if SPARE_ODB=$(SPARE_PLANTED_DIR)/faulty_use.odb $(OPENROAD) -no_init -no_splash -exit scripts/spare_report.tcl \
+	        > $(LOG_DIR)/test_spare_report_use.log 2>&1; then \
+	    cat $(LOG_DIR)/test_spare_report_use.log; \
+	    echo "test-spare-report: FAIL, the faulty use passed"; exit 1; fi
+	@grep "FAIL  used" $(LOG_DIR)/test_spare_report_use.log | grep "spare_i07_xnor2_1 A open" | grep -q "spare_i07_nand2_1 Y on a net of 2 drivers" && \
+	    grep -q "PASS  islands" $(LOG_DIR)/test_spare_report_use.log || \
+	    { grep "^spare_report: [PF]" $(LOG_DIR)/test_spare_report_use.log; echo "test-spare-report: FAIL, the faulty use was not rejected as such"; exit 1; }
+	@echo "test-spare-report: PASS, the open input and the second driver were rejected, the used spares counted as present"
 
 # ------------------------------------------------------------------
 # Pictures

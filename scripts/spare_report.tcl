@@ -115,7 +115,7 @@ proc spare_state {inst label} {
             }
         } elseif {[$iterm isOutputSignal] && $net ne "NULL" && !$tie} {
             if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]]} {
-                set output $pin
+                set output "$pin drives [plain_name $net]"
                 set drivers [driver_count $net]
                 if {$drivers > 1} {
                     lappend faults "$pin on a net of $drivers drivers"
@@ -133,13 +133,13 @@ proc spare_state {inst label} {
         set still_tied {}
         foreach {pin level} $tied {
             if {!$flop || $pin eq "D"} {
-                lappend still_tied "$pin $level"
+                lappend still_tied "$pin tied [expr {$level eq "hi" ? "high" : "low"}]"
             }
         }
         if {$output eq ""} {
             lappend warnings "inputs on signal nets, output drives nothing"
         } elseif {[llength $still_tied]} {
-            lappend warnings "output drives a net while [join $still_tied {, }] still tied"
+            lappend warnings "$output with [join $still_tied {, }]"
         }
         return [list used $faults $warnings]
     }
