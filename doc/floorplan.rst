@@ -456,13 +456,38 @@ and three planted faults for these cases: the spare flop stitched into a chain, 
 
 ``make spare-report`` reads a database (the final one unless ``SPARE_ODB`` names another)
 and lists each island with its place, its cells by type and the free sites within 10 um of
-its centre in x and y, fill counted as free. A spare counts only while its inputs are tied
-to its own island, its output is open and a gate or tie is dont_touch. The report fails when
-an island of the plan is missing or short of a cell, and when the largest distance from a
-placed logic cell (not fill, tap, tie, spare or macro) to the nearest island centre exceeds
-55 um. On the final layout of run signoff-9 every island was complete and the
-largest distance was 32.6 um, from a hold buffer at the north edge of channel 1. ``make test-spare-report`` removes island i07 from the placed database and must see
-the report fail. Both run with the own checks of sign-off.
+its centre in x and y, fill counted as free. It then lists the spares in use, each with its
+island, master and the net on every pin, and counts the spares left by island and type, and
+the used and left ones by type.
+
+A spare is left while its inputs are tied to its own island, its output is open and a gate or
+tie is dont_touch. It is used once any pin other than a flop's clock is on another net, an
+input on a signal net or the output on a net with loads. A used spare keeps its name, place
+and master and still counts toward its island, but it no longer needs dont_touch. The report
+fails in the cases below.
+
+==========  ===================================================================================
+Check       Fails when
+==========  ===================================================================================
+Islands     An island of the plan is missing, or lacks a planned cell that is left or used
+Used        A used spare has an input open, or its output shares a net with another driver
+Distance    A placed logic cell (not fill, tap, tie, spare or macro) lies more than 55 um from
+            the centre of the nearest island with a gate or flop left
+==========  ===================================================================================
+
+A used spare whose output drives a net while one of its inputs is still on a tie net gets a
+warning line and no failure, because the tie can be intended (a ``NAND2x1`` with one input
+high is an inverter). A used spare whose output drives nothing is also a warning. A spare
+flop that joins no chain keeps SI and SE tied, so only its D is looked at. The distance
+leaves out an island with every gate and flop used, because it serves no later change.
+
+On the final database of run signoff-9 the report finds every island complete, no spare used,
+all 714 left and the largest distance 32.6 um, from a hold buffer at the north edge of
+channel 1. ``make test-spare-report`` makes two copies of the placed database that the report
+must reject. One lacks island i07. In the other an ``XNOR2x1`` of i07 has input A open and
+drives a new net, and a ``NAND2x1`` of i07 drives the net of input port ``evt_valid``, so the
+used check must fail on both while the islands check passes. Both targets run with the own
+checks of sign-off.
 
 9. Floorplan check
 ==================

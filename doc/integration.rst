@@ -261,12 +261,15 @@ its island's ties ``spare_<island>_tiehi`` and ``spare_<island>_tielo`` drive th
 ``spare_<island>_tie_high`` and ``spare_<island>_tie_low``. A query such as
 ``get_cells spare_i07_*`` in the timer, or a name match over the database's instances, finds
 an island. ``make spare-report`` lists each island with its place, its cells by type and the
-free sites around it, and checks the largest distance.
+free sites around it, the spares in use with their nets and the spares left by island and
+type, and checks the largest distance.
 
 A spare gate has every input on its island's tie net, its output unconnected, and
 dont_touch set, as do the ties and tie nets. NOR, OR and OAI gates are tied high and the others
 low, which turns off the series stack of the first stage. A change that uses a gate moves its
-inputs from the tie net to the new logic and connects its output.
+inputs from the tie net to the new logic and connects its output. OpenROAD refuses to move a
+pin of a dont_touch cell or on a dont_touch net (ODB-0370, ODB-0372), so the change clears
+dont_touch on the spare and its tie net first, and sets it again on the tie net afterwards.
 
 A spare flop (``SDFHx1``) takes its clock from a leaf of the ``core_clk`` tree like any
 register, so a change that uses one needs no clock change, and its arrival is within the

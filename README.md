@@ -188,7 +188,7 @@ builds of the same commit give the same databases.
 | `make ci` | The test command of CI: testbench, coverage and mutants in signoff, four-state check, flow through global placement with the floorplan check, early sign-off, and the own checks on planted faults |
 | `make signoff` | Everything from a clean checkout to GDS, the whole `signoff run` and the project's own checks; `SIGNOFF_RECORD=--record` renews `runs/signoff.csv` |
 | `make hold-report`, `make hold-loss` | The hold buffers by stage and class, and the hold slack lost after global route against sign-off (run with `make signoff`) |
-| `make spare-report` | The spare islands by place and cell type, and the largest distance from a placed logic cell to an island (run with `make signoff`) |
+| `make spare-report` | The spare islands by place and cell type, the spares used and left, and the largest distance from a placed logic cell to an island with spares left (run with `make signoff`) |
 
 ## Documents
 
