@@ -71,7 +71,8 @@
       "+test=scanner",
       "+test=params",
       "+test=indirect",
-      "+test=reset"
+      "+test=reset",
+      "+test=leave"
     ]
   },
   "spec": "doc/plan.rst",
