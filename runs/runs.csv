@@ -49,3 +49,8 @@ signoff-9,9b12b39,whole sign-off,12.0,0,7.7,0,0,7486.6,55014,release 1.2 clean b
 signoff-9b,9b12b39,finish,17.3,0,7.7,0,0,,,second clean build of the same commit: every checkpoint to 6_final.odb and 6_final.def equal to signoff-9; GDS differs only in date stamps
 signoff-9r,9b12b39,release sign-off,12.0,0,7.7,0,0,7486.6,55014,signoff run --release on the signoff-9 layout: SIGNOFF PASS 28 passed; record 19 of 19
 grt-9t,f42a2e9,global route,0.8,0,4.0,0,,,,trial through global route with the spare islands: slack as signoff-9 but straight corridor guides on 2228 nets (2176 corridor and 52 spare tie nets taken as corridor for being dont_touch); fixed in 9b12b39
+bench-eco-1b,3084ede,bench on base RTL,,,,,,,,ECO bench and model with rtl/ccr_membership.v unpatched: leave fails at 1163.7 ns and random seeds 1 and 2 and reset fail; the other eight runs pass
+bench-eco-1d,3084ede,bench by hand on base RTL,,,,,,,,leave without its 25-error limit: every case fails with 1185 errors; leave from transfer to update 19 cycles
+bench-eco-1,3084ede,ECO bench,,,,,,,,make eco-bench: 16 of 16 bench items pass; leave 82229 cycles; 25% of random leaves with a wrong record field
+function-eco-1,3084ede,ECO bench coverage and mutants,,,,,,,,make eco-function on 4 cores and again by hand with -j 4: lines 99.7% branches 99.0%; mutants 28 of 30 and 19 of 20 with the survivors of release 1.2
+mutants-eco-1s2,3084ede,ECO mutants second draw,,,,,,,,--seed 2: 22 of 30 over all modules (below 26) and 20 of 20 control; eight survivors outside the membership manager
