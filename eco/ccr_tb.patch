@@ -182,7 +182,7 @@
 +    write_params(p);
 +    rejected_expected = int'(sb.model.counters.rejected);
 +
-+    // Leave right after a join of the same QP; record 62 has no other member
++    // Leave right after a join of the same QP, on record 60 and on the empty record 62
 +    join_qp(1600, 60, 3);
 +    join_qp(1601, 60, 11);
 +    wait_idle("join and leave setup");
@@ -341,7 +341,7 @@
 +    end
 +    check_rejected("after QP-map read races");
 +
-+    // Each record bit wrong alone, one at a time, then the right leave; the QP sits in slot 2
++    // Each record bit wrong alone on the QP in slot 2, then the right leave
 +    r = 341;
 +    join_qp(1951, r, 4);
 +    join_qp(1952, r, 13);
