@@ -7,7 +7,8 @@ map holds for its QP, as well as a leave of a QP that is a member of no record. 
 leave is counted in ``rejected_commands`` and changes nothing else. The testbench and the
 model of release 1.2 stay as they are. Their ECO copies take two patches (commit 3084ede),
 which were written from that rule alone, without reference to the RTL patch. The runs below
-used the sources of that commit at 4 threads.
+used the sources of that commit at 4 threads. Commit 890860e changes two comments of the bench
+patch, and ``make eco-bench`` passed again on it.
 
 1. Change
 =========
