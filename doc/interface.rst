@@ -125,14 +125,14 @@ Bits        Field    Meaning
 ==========  =======  ========================================================
 [31:30]     op       0 join, 1 leave, 2 and 3 reserved (rejected)
 [29:21]     record   Record to join, or for a leave in revision 1.3 the record to leave, 0 to 511
-[20:17]     weight   Member weight 1 to 15 (join only), 0 is rejected
+[20:17]     weight   Member weight 1 to 15 (join only), 0 rejects a join
 [16:11]              Ignored
 [10:0]      qp       QP number
 ==========  =======  ========================================================
 
 A join is rejected when the QP is already a member of any record, when the weight is 0 or
-when the record has eight members. Every rejected command is counted (section 5.5) and
-changes nothing else.
+when the record has eight members. Every rejected command is counted in
+``rejected_commands`` (section 6.5) and changes nothing else.
 
 The leave rule differs between the two revisions of the block in the table below. The
 revision 1.3 rule lets software refuse a stale or mistargeted leave rather than apply it to
@@ -148,6 +148,11 @@ Base (1.0 to 1.2)   the QP is a member of no record. An accepted leave removes t
 1.3 (ECO)           the QP is a member of no record, or the record field differs from the
                     record that the QP map names for the QP in any of its nine bits.
 ==================  ===========================================================================
+
+The check compares the record alone. A repeated leave that names the record of a later
+join of the same QP is therefore accepted and removes that membership. Software learns the
+outcome of a command from the QP-map entry of its QP and from the counter word once the
+command has run. The block has no status of a single command.
 
 Joins, QP-map reads, the rate engine and the ports are the same in both revisions. The
 integration notes, section 10, say how software tells the revisions apart.
@@ -387,7 +392,8 @@ Two events on one record            Applied in arrival order. The second sees th
 Event and command on one record     Order free. An event whose operation issues after a leave of its QP
                                     is dropped and counted in ``stale_drops``. An event looked up before
                                     a join's QP-map write is dropped and counted in ``unmapped_events``.
-Two commands on one QP-map word     Executed one at a time in arrival order, so both take effect.
+Two commands on one QP-map word     Executed one at a time in arrival order, so each takes effect or
+                                    is rejected as if it ran alone.
 Indirect access and event on one    Order free. The access sees the record wholly before or wholly after
 record                              the event.
 Indirect QP-map read and command    The read is served between commands and returns the word before or

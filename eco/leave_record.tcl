@@ -41,6 +41,43 @@ proc write_lines {path lines} {
     close $channel
 }
 
+# Wire length a layer and via count a via type, over a list of nets
+proc wire_usage {block names} {
+    set usage [dict create]
+    set path  [odb::dbWirePath]
+    set shape [odb::dbWirePathShape]
+    foreach name $names {
+        set wire [[$block findNet $name] getWire]
+        if {$wire eq "NULL"} {
+            continue
+        }
+        set paths [odb::dbWirePathItr]
+        $paths begin $wire
+        while {[$paths getNextPath $path]} {
+            while {[$paths getNextShape $shape]} {
+                set box [odb::dbWirePathShape_shape_get $shape]
+                if {[$box isVia]} {
+                    dict incr usage [[$box getTechVia] getName]
+                } else {
+                    set length [expr {max([$box getDX], [$box getDY]) / 1000.0}]
+                    dict set usage [[$box getTechLayer] getName] \
+                        [expr {[dict exists $usage [[$box getTechLayer] getName]] ? [dict get $usage [[$box getTechLayer] getName]] + $length : $length}]
+                }
+            }
+        }
+    }
+    return $usage
+}
+
+proc usage_lines {label usage} {
+    set lines {}
+    foreach key [lsort [dict keys $usage]] {
+        set value [dict get $usage $key]
+        lappend lines [format "%-6s %-8s %10s" $label $key [expr {[string is integer $value] ? $value : [format %.2f $value]}]]
+    }
+    return $lines
+}
+
 # ------------------------------------------------------------------
 # Netlist queries
 # ------------------------------------------------------------------
@@ -145,8 +182,10 @@ proc is_free {inst} {
     return 1
 }
 
-# Islands nearest to a point first, then the first free cell of the master
-proc pick_spare {master point} {
+# Islands nearest to a point first. Each option is a list of masters that
+# must all be free in one island, and the first option that an island can
+# serve is taken there.
+proc pick_spares {options point} {
     set ranked {}
     dict for {island members} $::islands {
         lassign [dict get $::island_centres $island] x y
@@ -154,15 +193,32 @@ proc pick_spare {master point} {
         lappend ranked [list $distance $island]
     }
     foreach entry [lsort -integer -index 0 $ranked] {
-        set island [lindex $entry 1]
-        foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [dict get $::islands $island]] {
-            if {[[$inst getMaster] getName] eq $master && [is_free $inst] && ![dict exists $::used [$inst getName]]} {
-                dict set ::used [$inst getName] $island
-                return $inst
+        set island  [lindex $entry 1]
+        set members [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [dict get $::islands $island]]
+        foreach masters $options {
+            set picked {}
+            foreach master $masters {
+                foreach inst $members {
+                    if {[[$inst getMaster] getName] eq $master && [is_free $inst] &&
+                        ![dict exists $::used [$inst getName]] && $inst ni $picked} {
+                        lappend picked $inst
+                        break
+                    }
+                }
+            }
+            if {[llength $picked] == [llength $masters]} {
+                foreach inst $picked {
+                    dict set ::used [$inst getName] $island
+                }
+                return $picked
             }
         }
     }
-    eco_error "no free $master left"
+    eco_error "no island has a free [join [lindex $options 0] { and }]"
+}
+
+proc pick_spare {master point} {
+    return [lindex [pick_spares [list [list $master]] $point] 0]
 }
 
 proc mean_point {insts} {
@@ -273,30 +329,49 @@ if {$step eq "edit"} {
     set present   [pin_net $invert A]
     puts "leave_record: reject term [$reject getName], entry valid on [$present getName], entry absent on [$absent getName]"
 
-    # Spares and new nets
-    set match_nets {}
+    # Bit matches. An island whose XNOR2 cells are used serves a bit with a
+    # NAND2 and an OAI21 instead: OAI21(a, b, NAND2(a, b)) is XNOR(a, b).
+    # This keeps the bits in the islands beside the QP-map entry cells.
+    set match_nets  {}
+    set match_cells {}
     for {set bit 0} {$bit < 9} {incr bit} {
-        set cell [pick_spare XNOR2x1_ASAP7_75t_R [mean_point [lindex $entry_cells $bit]]]
-        connect_input $cell A [lindex $entry_bits $bit]
-        connect_input $cell B [lindex $field_bits $bit]
-        lappend match_nets [connect_output $cell Y eco_record_match\[$bit\]]
+        set entry [lindex $entry_bits $bit]
+        set field [lindex $field_bits $bit]
+        set cells [pick_spares {{XNOR2x1_ASAP7_75t_R} {NAND2x1_ASAP7_75t_R OAI21x1_ASAP7_75t_R}} \
+                       [mean_point [lindex $entry_cells $bit]]]
+        if {[llength $cells] == 1} {
+            set cell [lindex $cells 0]
+            connect_input $cell A $entry
+            connect_input $cell B $field
+        } else {
+            lassign $cells nand cell
+            connect_input $nand A $entry
+            connect_input $nand B $field
+            set both [connect_output $nand Y eco_record_both\[$bit\]]
+            connect_input $cell A1 $entry
+            connect_input $cell A2 $field
+            connect_input $cell B  $both
+        }
+        lappend match_nets  [connect_output $cell Y eco_record_match\[$bit\]]
         lappend match_cells $cell
     }
 
+    # Bits 0 to 3 and 5 to 8 in two AND4 cells, which the bits fill island
+    # by island, and bit 4 with them and the entry-valid bit in the last
     set low [pick_spare AND4x1_ASAP7_75t_R [mean_point [lrange $match_cells 0 3]]]
     foreach pin {A B C D} net [lrange $match_nets 0 3] {
         connect_input $low $pin $net
     }
     set low_net [connect_output $low Y eco_record_match_low]
 
-    set high [pick_spare AND4x1_ASAP7_75t_R [mean_point [lrange $match_cells 4 7]]]
-    foreach pin {A B C D} net [lrange $match_nets 4 7] {
+    set high [pick_spare AND4x1_ASAP7_75t_R [mean_point [lrange $match_cells 5 8]]]
+    foreach pin {A B C D} net [lrange $match_nets 5 8] {
         connect_input $high $pin $net
     }
     set high_net [connect_output $high Y eco_record_match_high]
 
-    set member [pick_spare AND4x1_ASAP7_75t_R [mean_point [list $low $high [lindex $match_cells 8] $reject]]]
-    foreach pin {A B C D} net [list $low_net $high_net [lindex $match_nets 8] $present] {
+    set member [pick_spare AND4x1_ASAP7_75t_R [mean_point [list $low $high [lindex $match_cells 4] $reject]]]
+    foreach pin {A B C D} net [list $low_net $high_net [lindex $match_nets 4] $present] {
         connect_input $member $pin $net
     }
     set member_net [connect_output $member Y eco_leave_member]
@@ -312,6 +387,7 @@ if {$step eq "edit"} {
 
     # Touched nets lose their wires and are routed again
     set names [lsort [dict keys $touched]]
+    write_lines $reports/eco_layers_base.txt [usage_lines base [wire_usage $block $names]]
     foreach name $names {
         set wire [[$block findNet $name] getWire]
         if {$wire ne "NULL"} {
@@ -390,6 +466,19 @@ if {$step eq "route"} {
         incr held
     }
     puts "leave_record: $held nets held as special wires, [dict size $touched] nets to route"
+
+    # Keep-outs from earlier rounds, where the router's checker found the
+    # new wires too close to a held net (see the final step)
+    set keepouts 0
+    if {[file exists $results/eco_keepouts.txt]} {
+        set tech [[ord::get_db] getTech]
+        foreach line [read_lines $results/eco_keepouts.txt] {
+            lassign $line layer x1 y1 x2 y2
+            odb::dbObstruction_create $block [$tech findLayer $layer] $x1 $y1 $x2 $y2
+            incr keepouts
+        }
+    }
+    puts "leave_record: $keepouts keep-outs from earlier rounds"
 
     set_routing_layers -signal [join $eco_layers -]
     global_route -verbose
@@ -515,6 +604,86 @@ if {$step eq "final"} {
         eco_error "$missing touched nets have no wire"
     }
 
+    # Layers of the touched nets before and after
+    set after [wire_usage $block [read_lines $results/eco_nets.txt]]
+    set lines [concat [read_lines $reports/eco_layers_base.txt] [usage_lines eco $after]]
+    write_lines $reports/eco_layers.txt $lines
+    puts "leave_record: touched nets, wire length in um a layer and vias a type (base, then ECO)"
+    foreach line $lines {
+        puts "leave_record: $line"
+    }
+    foreach key [dict keys $after] {
+        if {[regexp {^(M[6-9]|VIA(56|67|78|89))$} $key]} {
+            eco_error "the touched nets use $key"
+        }
+    }
+
+    # The router in the scratch session sees the held nets as special
+    # wires and does not apply corner spacing or end-of-line rules against
+    # them. Its checker is therefore run here, with every net a plain net,
+    # over the area of the touched nets. Each marker on a touched net
+    # becomes a keep-out for the next round, and the step fails so that
+    # make routes again.
+    set xs {}
+    set ys {}
+    set path  [odb::dbWirePath]
+    set shape [odb::dbWirePathShape]
+    foreach name [read_lines $results/eco_nets.txt] {
+        set wire [[$block findNet $name] getWire]
+        if {$wire eq "NULL"} {
+            continue
+        }
+        set paths [odb::dbWirePathItr]
+        $paths begin $wire
+        while {[$paths getNextPath $path]} {
+            while {[$paths getNextShape $shape]} {
+                set rect [odb::dbWirePathShape_shape_get $shape]
+                lappend xs [$rect xMin] [$rect xMax]
+                lappend ys [$rect yMin] [$rect yMax]
+            }
+        }
+    }
+    set margin 2000
+    set box [list [expr {[tcl::mathfunc::min {*}$xs] - $margin}] [expr {[tcl::mathfunc::min {*}$ys] - $margin}] \
+                  [expr {[tcl::mathfunc::max {*}$xs] + $margin}] [expr {[tcl::mathfunc::max {*}$ys] + $margin}]]
+    drt::check_drc -box $box -output_file $reports/eco_drc.rpt
+
+    set touched [dict create]
+    foreach name [read_lines $results/eco_nets.txt] {
+        dict set touched $name 1
+    }
+    set markers {}
+    set channel [open $reports/eco_drc.rpt r]
+    set type ""
+    set ours 0
+    while {[gets $channel line] >= 0} {
+        if {[regexp {^violation type: (.*)$} $line -> type]} {
+            set ours 0
+        } elseif {[regexp {srcs: (.*)$} $line -> sources]} {
+            foreach source $sources {
+                if {[regexp {^net:(.*)$} $source -> net] && [dict exists $touched $net]} {
+                    set ours 1
+                }
+            }
+        } elseif {[regexp {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)} $line -> x1 y1 x2 y2 layer]} {
+            if {$ours} {
+                set dbu [$block getDbUnitsPerMicron]
+                lappend markers [format "%s %d %d %d %d" $layer [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
+                                     [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]]
+                puts "leave_record: marker $type on $layer at $x1 $y1"
+            }
+        }
+    }
+    close $channel
+    if {[llength $markers]} {
+        set channel [open $results/eco_keepouts.txt a]
+        puts $channel [join [lsort -unique $markers] "\n"]
+        close $channel
+        puts "leave_record: [llength $markers] checker markers on touched nets"
+        exit 3
+    }
+    puts "leave_record: no checker marker on a touched net"
+
     check_antennas -report_file $reports/eco_antennas.rpt
     write_db  $results/6_final.odb
     write_def $results/6_final.def
@@ -529,13 +698,17 @@ if {$step eq "final"} {
 # ------------------------------------------------------------------
 
 # Worst setup path at SS and worst hold paths at SS and FF through the
-# outputs of the spares used, on the parasitics of the hand-off views,
-# in one mode a session
+# outputs of the spares used, on extracted parasitics, in one mode a
+# session. The extraction rules have one model, so both corners read the
+# same SPEF.
 if {$step eq "timing"} {
     set mode $::env(SIGNOFF_MODE)
     load_design $results/6_final.odb
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $results/eco_timing_$mode.spef
     foreach corner {SS FF} {
-        read_spef -corner $corner $::env(VIEWS_DIR)/${design_name}_$corner.spef
+        read_spef -corner $corner $results/eco_timing_$mode.spef
     }
     set ::clock_tree_built 1
     read_sdc $::env(SDC_FILE)
@@ -555,14 +728,16 @@ if {$step eq "timing"} {
         }
         set path  [lindex $paths 0]
         set line [format "leave_record: %s %s %s worst slack %+.1f ps, %s to %s" $mode \
-                      [expr {$kind eq "max" ? "setup" : "hold"}] $corner [sta::time_sta_ui [get_property $path slack]] \
+                      [expr {$kind eq "max" ? "setup" : "hold"}] $corner [get_property $path slack] \
                       [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
         puts $line
         puts $channel $line
-        puts $channel [report_checks -through $outputs -path_delay $kind -corner $corner -format full_clock_expanded \
-                           -fields {slew cap input_pins} -digits 1 -unique_paths_to_endpoint]
     }
     close $channel
+    foreach {kind corner} {max SS min SS min FF} {
+        report_checks -through $outputs -path_delay $kind -corner $corner -format full_clock_expanded \
+            -fields {slew cap input_pins} -digits 1 >> $report
+    }
 }
 
 # ------------------------------------------------------------------

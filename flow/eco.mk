@@ -8,6 +8,10 @@ ECO_SRC     := $(ECO_DIR)/src
 ECO_PATCHES := eco/ccr_membership.patch eco/ccr_model.patch eco/ccr_tb.patch
 ECO_CONFIG  := signoff/$(ECO_NAME).toml
 
+# The ECO's views and own checks run the base's targets in a second make on
+# the ECO folder (ECO_MAKE below). That make must not see these rules.
+ifeq ($(ECO_REVISION),)
+
 .PHONY: eco eco-sources eco-synth eco-bench eco-function
 
 # ------------------------------------------------------------------
@@ -91,11 +95,27 @@ define eco_step
 	echo "eco_$(1)$(3): $$(( $$(date +%s) - start )) s" | tee -a $(ECO_DIR)/reports/eco_times.txt
 endef
 
+# The final step exits with 3 when the checker finds the new wires too
+# close to a held net. It has then written keep-outs, and the touched nets
+# are routed again, for at most ECO_ROUNDS rounds.
+ECO_ROUNDS := 4
+
 $(ECO_DIR)/6_final.gds: $(STAMP_DIR)/eco_revision.stamp
 	@rm -f $(ECO_DIR)/6_final.* $(ECO_DIR)/eco_*
 	$(call eco_step,edit)
-	$(call eco_step,route)
-	$(call eco_step,final)
+	@for round in $$(seq 1 $(ECO_ROUNDS)); do \
+	    for step in route final; do \
+	        log=$(ECO_DIR)/logs/eco_$${step}_$$round.log; start=$$(date +%s); \
+	        $(ECO_RUN) ECO_STEP=$$step $(OPENROAD) -threads $(BACKEND_THREADS) -no_init -no_splash -exit $(ECO_SCRIPT) \
+	            > $$log 2>&1; status=$$?; \
+	        grep '^leave_record:' $$log; \
+	        echo "eco_$${step}_$$round: $$(( $$(date +%s) - start )) s" | tee -a $(ECO_DIR)/reports/eco_times.txt; \
+	        if [ $$step = final ] && [ $$status -eq 3 ]; then continue 2; fi; \
+	        if [ $$status -ne 0 ]; then grep -v 'STA-1212\|STA-1111\|STA-1140' $$log | tail -30; exit 1; fi; \
+	    done; \
+	    exit 0; \
+	done; \
+	echo "eco: checker markers on touched nets after $(ECO_ROUNDS) rounds"; exit 1
 
 $(ECO_DIR)/6_final.odb $(ECO_DIR)/6_final.def: $(ECO_DIR)/6_final.gds
 
@@ -103,9 +123,9 @@ $(ECO_DIR)/6_final.odb $(ECO_DIR)/6_final.def: $(ECO_DIR)/6_final.gds
 ECO_MAKE := $(MAKE) --no-print-directory DESIGN_DIR=$(ECO_DIR) ECO_REVISION=1
 
 eco: $(ECO_DIR)/6_final.gds $(ECO_DIR)/1_synth.v
-	@$(ECO_MAKE) views
 	$(foreach mode,$(ECO_MODES),$(call eco_step,timing,SIGNOFF_MODE=$(mode),_$(mode))
 	)
+	@$(ECO_MAKE) views
 
 # The picture of the spares and nets that the change used, for doc/img
 .PHONY: eco-image
@@ -145,3 +165,5 @@ signoff: eco-signoff
 # CI: a patch that no longer applies, or a bench that fails on the
 # patched sources, fails the landing
 ci: eco-bench
+
+endif
