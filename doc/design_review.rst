@@ -172,3 +172,92 @@ outcome for each.
      - Registers without reset use ``ccr_clock_gate`` with ``RESET_OPEN`` = 0 and keep their
        load enable low during reset (plan 7.2).
      - Run ``indirect``: a fabric reset in every cycle of a pending indirect write
+
+3. Revision 1.3 review
+======================
+
+The leave rule of revision 1.3 (interface specification, section 3.2, and plan section 11)
+was reviewed before any work on the layout, against the interface specification, the
+membership manager's section of the plan and the RTL change alone. The cases worked through
+were a leave right after a join of the same QP, a leave while ``rate_ready`` is low, a core
+reset at each step of a command, a QP-map read between commands, and each of the nine record
+bits differing alone. The comparison of the gate-level description with the RTL was also
+worked through for every op value. The table gives each finding, with the fix and the run
+that covers it. Runs are those of the revision 1.3 testbench, which the patches in ``eco/``
+give.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The ID register reads the same in both revisions. Software written for the base
+       revision may leave the record field of a leave at 0. On revision 1.3 such a leave of a
+       QP in record 37 is rejected, the QP stays a member and goes on receiving rates, and
+       only the counter moves.
+     - Serious
+     - None in the layout, since the change leaves the ID register and every other register
+       as they are. The integration notes (section 10) state that software for revision 1.3
+       must give every leave its record, and how the revision is told apart. A readable
+       revision mark is listed for a later revision.
+     - Runs ``random`` and ``reset``, whose leaves carry a wrong record in 25% of cases, and
+       ``leave``
+   * - E2
+     - The rejected-command count was cited to the indirect access section, not to the counter
+       word.
+     - Minor
+     - Interface 3.2 cites section 6.5.
+     - Document only
+   * - E3
+     - A leave repeated after the QP has rejoined the same record is accepted and removes the
+       new membership, so not every stale leave is refused.
+     - Minor
+     - Interface 3.2 states that the check compares the record alone.
+     - Run ``leave``: leave, rejoin and the same leave again
+   * - E4
+     - The ordering table said that two commands on one QP-map word both take effect, which
+       is false when one is rejected (a join of QP 4 and a wrong leave of QP 5).
+     - Minor
+     - Interface 7: each takes effect or is rejected as if it ran alone.
+     - Run ``leave``: a join and a wrong leave on one QP-map word
+   * - E5
+     - A QP-map read can be served before a queued leave, so software cannot tell a rejected
+       leave from one that has not run.
+     - Minor
+     - Interface 3.2 states that the outcome is read from the QP-map entry and the counter
+       word once the command has run, and that no status of a single command exists.
+     - Run ``leave``: QP-map read after a right and a wrong leave
+   * - E6
+     - The weight field said "0 is rejected", while only a join with weight 0 is rejected.
+     - Note
+     - Interface 3.2: 0 rejects a join.
+     - Run ``leave``: a leave with weight 0
+   * - E7
+     - The gate-level change is right only if each input has the polarity that plan section
+       11.2 gives. An inverted input turns the comparison into its complement, which the nine
+       single-bit cases catch only in part.
+     - Note
+     - The ECO script traces each ``op_q[0]`` input back to its register with its polarity.
+       The ECO layout is proved equal to the patched RTL by the equivalence and RTL checks of
+       its sign-off.
+     - ECO sign-off ``equiv`` and ``rtl``; run ``leave``: accepted leaves of records with
+       many bits set or clear
+   * - E8
+     - The new logic adds stages in front of the counter's clock-gate enable, which has a
+       shorter budget than a flop input.
+     - Note
+     - Spares are taken beside the QP-map entry cells. The first trial, with spares from
+       three islands, missed setup by 22.4 ps there (run eco-3), and the next reached +83.1 ps
+       in the flow's timing of the new paths (run eco-4).
+     - ECO sign-off ``slack``, and the ECO timing report of paths through the new logic
+   * - E9
+     - A leave of a record's last member while ``rate_ready`` is low emits nothing, and
+       interface 4.4 does not say whether it waits behind the held beats.
+     - Note
+     - None. The behaviour is that of the base revision, which the change leaves as it is.
+     - Run ``leave``: leaves while ``rate_ready`` is low

@@ -308,7 +308,74 @@ The netlist view holds every spare cell with its master, and the netlist with su
 spare and decap cell. ``make check-views`` compares both with the final database and fails
 on a missing or changed cell.
 
-10. Estimates and open items
+10. Revision 1.3
+================
+
+Revision 1.3 rejects a leave whose record field differs from the record that the QP map
+names for its QP (interface specification, section 3.2). It is a change in the metal layers
+alone on the release 1.2 layout, made from spare cells. Every base cell, the pins, the
+outline, the clock tree and the M6 to M9 shapes are those of release 1.2.
+
+10.1 Telling the revisions apart
+--------------------------------
+
+The ID register reads ``0x43435231`` in both revisions, and no other register differs. The
+revision is a property of the die's metal layers and goes with the chip's own revision
+information. Software that fills the record field of every leave with the QP's record runs
+unchanged on both revisions, since the base revision ignores the field.
+
+Where software must find the revision from the block itself, it can run the following probe
+at bring-up, before traffic, on a QP and a record that it does not otherwise use. The probe
+sends rate beats for that record, because a join emits rates.
+
+1. Join QP q to record r with weight 1.
+2. Leave QP q with record field r XOR 1.
+3. Read the counter word (indirect table 4) and the QP-map word of q.
+
+On revision 1.3 ``rejected_commands`` has risen by one and the QP-map entry of q still names
+r, so a leave with record field r then removes q. On the base revision the counter is
+unchanged and q is no longer mapped.
+
+10.2 Spares used
+----------------
+
+The table below lists the spare cells that the change connects. Every other spare keeps its
+tied inputs, so 698 spares in 26 islands remain for a later change. ``make spare-report``
+lists the spares used and those left by island and type.
+
+=================  =======  ======  =============  =========================
+Cell               Master   Island  Place (um)     Output net
+=================  =======  ======  =============  =========================
+spare_i13_xnor2_1  XNOR2x1  i13     60.86, 151.60  ``eco_record_match[0]``
+spare_i13_xnor2_2  XNOR2x1  i13     60.86, 149.99  ``eco_record_match[1]``
+spare_i13_xnor2_3  XNOR2x1  i13     60.86, 151.88  ``eco_record_match[2]``
+spare_i13_nand2_1  NAND2x1  i13     61.67, 150.53  ``eco_record_both[3]``
+spare_i13_oai21_1  OAI21x1  i13     60.32, 151.60  ``eco_record_match[3]``
+spare_i13_nand2_2  NAND2x1  i13     61.67, 151.34  ``eco_record_both[4]``
+spare_i13_oai21_2  OAI21x1  i13     60.86, 149.72  ``eco_record_match[4]``
+spare_i12_xnor2_1  XNOR2x1  i12     39.58, 151.60  ``eco_record_match[5]``
+spare_i12_xnor2_2  XNOR2x1  i12     39.58, 149.99  ``eco_record_match[6]``
+spare_i12_xnor2_3  XNOR2x1  i12     39.58, 151.88  ``eco_record_match[7]``
+spare_i12_nand2_1  NAND2x1  i12     40.39, 150.53  ``eco_record_both[8]``
+spare_i12_oai21_1  OAI21x1  i12     39.04, 151.60  ``eco_record_match[8]``
+spare_i13_and4_1   AND4x1   i13     61.37, 150.25  ``eco_record_match_low``
+spare_i12_and4_1   AND4x1   i12     40.09, 150.25  ``eco_record_match_high``
+spare_i13_and4_2   AND4x1   i13     61.37, 151.60  ``eco_leave_member``
+spare_i13_inv_1    INVx1    i13     61.64, 150.25  ``eco_leave_refused``
+=================  =======  ======  =============  =========================
+
+10.3 Build and views
+--------------------
+
+``make eco`` applies the patches in ``eco/`` to a copy of the RTL and testbench, synthesises
+the patched RTL, and runs the ECO script on the release 1.2 ``6_final.odb``. The script finds
+the registers and nets by query, picks spares island by island, nearest first, moves their
+inputs off the tie nets, and routes the touched nets again on M2 to M5 while every other net
+is held. It then writes the database, DEF and GDS of the revision under
+``build/samtsel_ccr_eco``, and the views of section 1 under ``build/samtsel_ccr_eco/views``
+with the same file names. ``make check-views`` holds them to the ECO database.
+
+11. Estimates and open items
 ============================
 
 Every macro has only a typical Liberty view, so its timing carries a 10% derate at every

@@ -635,30 +635,35 @@ comparison is ignored, since the AO21 takes the leave term only with ``op_q[0]``
 11.3 Logic added
 ----------------
 
-The change uses 13 spare cells, all RVT, and adds no cell. Each spare is taken from the
-island nearest to the cells that it connects, and its inputs move from the island's tie net
-to the nets below.
+The change uses 16 spare cells, all RVT, and adds no cell. The comparison stays beside the
+QP-map entry cells, in islands i13 and i12 of channel 1, because the first trial, with the
+bits spread over three islands, missed setup at the counter's clock-gate enable (runs
+eco-3 and eco-4). A bit match is an XNOR2 where the island still has one, and otherwise a
+NAND2 and an OAI21 of that island, since OAI21(a, b, NAND2(a, b)) is XNOR(a, b). Each spare
+moves its inputs from the island's tie net to the nets in the table below.
 
-==================  ========  ====================================================  =========================
-Function            Cells     Inputs                                                Output net
-==================  ========  ====================================================  =========================
-Bit match           9 XNOR2   Entry record bit and record field bit, both inverted  ``eco_record_match[i]``
-Match, bits 0-3     1 AND4    ``eco_record_match[3:0]``                             ``eco_record_match_low``
-Match, bits 4-7     1 AND4    ``eco_record_match[7:4]``                             ``eco_record_match_high``
-Valid and matching  1 AND4    Both matches, ``eco_record_match[8]``, entry valid    ``eco_leave_member``
-Leave refused       1 INV     ``eco_leave_member``                                  ``eco_leave_refused``
-==================  ========  ====================================================  =========================
+==================  ===================  ===================================================  ===========================
+Function            Cells                Inputs                                               Output net
+==================  ===================  ===================================================  ===========================
+Bit match           6 XNOR2, or 3 NAND2  Entry record bit and record field bit, both          ``eco_record_match[i]``
+                    with 3 OAI21         inverted (NAND2 output for the OAI21's B input)
+Match, bits 0-3     1 AND4               ``eco_record_match[3:0]``                            ``eco_record_match_low``
+Match, bits 5-8     1 AND4               ``eco_record_match[8:5]``                            ``eco_record_match_high``
+Valid and matching  1 AND4               Both matches, ``eco_record_match[4]``, entry valid   ``eco_leave_member``
+Leave refused       1 INV                ``eco_leave_member``                                 ``eco_leave_refused``
+==================  ===================  ===================================================  ===========================
 
 ``eco_leave_refused`` replaces the inverted entry-valid net on input A2 of the ``reject``
-AO21, which is the only pin that moves off a base net. The inverted entry-valid net keeps its
-other load, the join term. The new path adds four gate stages between the QP-map word and
-two endpoints, the counter's clock-gate enable and the state register of the membership
-manager.
+AO21, which is the only base pin that moves to another net. The inverted entry-valid net
+keeps its other load, the join term. Bit 4, built from a NAND2 and an OAI21, enters the last
+AND4 directly, so that no bit passes through more than four new stages. The new logic lies
+between the QP-map word and two endpoints, the counter's clock-gate enable and the state
+register of the membership manager.
 
 11.4 Layout
 -----------
 
-The touched nets, 20 base nets, 13 new nets and the tie nets of the islands used, are
+The touched nets, 20 base nets, 16 new nets and the four tie nets of the two islands, are
 routed again on M2 to M5 alone, while every other net is held as it was. M6 to M9 and their
 vias keep their shapes, so the corridor, the clock trunks and the supply straps are those of
 release 1.2. The ECO script, its steps and the sign-off of the revision are given in the
