@@ -798,7 +798,7 @@ if {$step eq "picture"} {
             add_label -position [list $x $y] -color yellow -size 9 $island
         }
         add_label -position [list [expr {$width / 2}] -5] -color white -size 12 \
-            "spare islands (yellow labels), spares used and their nets (red)"
+            "spare islands (blue, labelled), spares used and the touched nets (green)"
         save_image -area [list -2 -10 [expr {$width + 2}] [expr {$height + 2}]] -width 900 \
             $reports/eco_leave_record.png
 
@@ -810,12 +810,11 @@ if {$step eq "picture"} {
             lappend xs [$box xMin] [$box xMax]
             lappend ys [$box yMin] [$box yMax]
         }
-        set margin 25
+        set margin 12
         set zoom [list [expr {[tcl::mathfunc::min {*}$xs] / double($dbu) - $margin}] \
                        [expr {[tcl::mathfunc::min {*}$ys] / double($dbu) - $margin}] \
                        [expr {[tcl::mathfunc::max {*}$xs] / double($dbu) + $margin}] \
                        [expr {[tcl::mathfunc::max {*}$ys] / double($dbu) + $margin}]]
-        gui::set_display_controls "Nets/Signal" visible true
         save_image -area $zoom -width 900 $reports/eco_leave_record_zoom.png
     } message]} {
         puts "leave_record: $message"
