@@ -54,3 +54,8 @@ bench-eco-1d,3084ede,bench by hand on base RTL,,,,,,,,leave without its 25-error
 bench-eco-1,3084ede,ECO bench,,,,,,,,make eco-bench: 16 of 16 bench items pass; leave 82229 cycles; 25% of random leaves with a wrong record field
 function-eco-1,3084ede,ECO bench coverage and mutants,,,,,,,,make eco-function on 4 cores and again by hand with -j 4: lines 99.7% branches 99.0%; mutants 28 of 30 and 19 of 20 with the survivors of release 1.2
 mutants-eco-1s2,3084ede,ECO mutants second draw,,,,,,,,--seed 2: 22 of 30 over all modules (below 26) and 20 of 20 control; eight survivors outside the membership manager
+eco-1a,811e888,ECO route step,,,,0,,,,first ECO trial on the signoff-9 database: 13 spares and 36 touched nets edited; the scratch route stopped at DRT-0509 (deprecated layer options of the detailed router)
+eco-1b,811e888,ECO route step,,,,0,0,,,router 0 violations on the 36 touched nets in 1 min 21 s; stopped writing the wires because no binding returns a patch box (dbWireDecoder getRect); boxes now read from the raw wire words
+eco-2,811e888,ECO final step,,,,0,0,,,the wires re-encoded into the edited database stopped at the first point with an extension (addPoint overloads); three arguments give the extension
+eco-3,811e888,ECO sign-off,-22.4,-22.4,7.4,0,19,7486.6,55014,first complete ECO: frozen 14 of 14 with 0 cells added removed moved or resized and 36 nets rerouted; equiv and rtl pass; setup miss on the new path to the rejected-command clock gate (spares spread over i12 i13 i15); 19 checker markers and 2 DRC rules between new wires and held nets
+eco-4,4340cd9,ECO sign-off,13.0,0,7.8,0,0,7486.6,55014,16 spares in i13 and i12 (bit matches from NAND2 and OAI21 where XNOR2 cells run out); checker keep-outs: 8 markers in round 1 and none in round 2; every ECO sign-off check passes but record (no row yet); new-path setup +82.9 ps SS and hold +140.0 ps FF
