@@ -97,7 +97,7 @@
      gen_on     = 0;
      wait_offers_taken(what);
      ready_mode = READY_HIGH;
-@@ -2905,6 +2938,288 @@
+@@ -2905,6 +2938,528 @@
    endtask
  
    // ------------------------------------------------------------------
@@ -118,6 +118,14 @@
 +    if (data != expected)
 +      fail($sformatf("%s: counter word reads %h, expected %h", what, data, expected));
 +  endtask
++
++  // Whether the last update's member list holds q
++  function automatic bit last_update_holds(int q);
++    for (int s = 0; s < 8; s++)
++      if (sb.last_update.list[16*s+15] && sb.last_update.list[16*s +: 11] == 11'(q))
++        return 1;
++    return 0;
++  endfunction
 +
 +  // The QP-map entry, the member list and the member rates of one notification show whether q is in r
 +  task automatic check_member(int q, int r, bit member, string what);
@@ -151,12 +159,237 @@
 +      fail($sformatf("%s: no update of record %0d for a notification to QP %0d", what, r, probe));
 +      return;
 +    end
-+    listed = 0;
-+    for (int s = 0; s < 8; s++)
-+      if (sb.last_update.list[16*s+15] && sb.last_update.list[16*s +: 11] == 11'(q))
-+        listed = 1;
++    listed = last_update_holds(q);
 +    if (listed != member)
 +      fail($sformatf("%s: member rates of record %0d %s QP %0d", what, r, listed ? "hold" : "lack", q));
++  endtask
++
++  // Leaves whose record field has many bits set or clear, each answered by its complement first
++  task automatic leave_record_patterns();
++    int    records [$];
++    int    q;
++    int    r;
++    string what;
++    records = '{0, 511, 9'h155, 9'h0AA};
++    for (int b = 0; b < 9; b++)
++      records.push_back(1 << b);
++    for (int b = 0; b < 9; b++)
++      records.push_back(511 ^ (1 << b));
++    foreach (records[i])
++      join_qp(1150 + i, records[i], pick(1, 15));
++    wait_idle("record patterns setup");
++    foreach (records[i]) begin
++      q = 1100 + i;
++      r = records[i];
++      join_qp(q, r, pick(1, 15));
++      wait_idle("record patterns join");
++
++      what = $sformatf("leave of record %0d naming record %0d", r, r ^ 511);
++      offer_command(leave_record_word(q, r ^ 511));
++      rejected_expected++;
++      wait_idle(what);
++      check_member(q, r, 1, what);
++      ind_check(1, r ^ 511, what);
++      check_rejected(what);
++
++      what = $sformatf("leave of record %0d naming it", r);
++      offer_command(leave_record_word(q, r));
++      wait_idle(what);
++      check_member(q, r, 0, what);
++      check_rejected(what);
++    end
++    note($sformatf("record patterns: %0d records, each left with its complement and with itself", records.size()));
++  endtask
++
++  // The same leave word before and after a rejoin of its QP
++  task automatic leave_after_rejoin();
++    logic [31:0] word;
++    string       what;
++    join_qp(1020, 210, 6);
++    join_qp(1021, 210, 9);
++    wait_idle("rejoin setup");
++    word = leave_record_word(1020, 210);
++
++    // One step at a time
++    what = "first leave";
++    offer_command(word);
++    wait_idle(what);
++    check_member(1020, 210, 0, what);
++    what = "rejoin after the first leave";
++    join_qp(1020, 210, 3);
++    wait_idle(what);
++    check_member(1020, 210, 1, what);
++    what = "leave repeated after the rejoin";
++    offer_command(word);
++    wait_idle(what);
++    check_member(1020, 210, 0, what);
++    check_rejected(what);
++
++    // Back to back
++    what = "leave, rejoin and leave back to back";
++    join_qp(1020, 210, 12);
++    wait_idle(what);
++    offer_command(word);
++    join_qp(1020, 210, 1);
++    offer_command(word);
++    wait_idle(what);
++    check_member(1020, 210, 0, what);
++    check_member(1021, 210, 1, what);
++    check_rejected(what);
++
++    // A rejoin to another record makes the repeated leave stale
++    what = "leave repeated after a rejoin to record 211";
++    join_qp(1020, 210, 7);
++    wait_idle(what);
++    offer_command(word);
++    join_qp(1020, 211, 7);
++    offer_command(word);
++    rejected_expected++;
++    wait_idle(what);
++    check_member(1020, 211, 1, what);
++    ind_check(1, 210, what);
++    check_rejected(what);
++    leave_qp(1020);
++    wait_idle(what);
++  endtask
++
++  // Notification to q and a leave of q, the leave offset cycles later (earlier when negative)
++  task automatic notification_and_leave(int q, logic [31:0] word, int offset);
++    if (offset < 0) begin
++      offer_command(word);
++      core_wait(-offset);
++      cnp(q);
++    end else begin
++      cnp(q);
++      core_wait(offset);
++      offer_command(word);
++    end
++  endtask
++
++  // Notification in flight when a leave of its QP arrives, with a wrong and with the right record
++  task automatic leave_event_race();
++    int           r;
++    int           q;
++    int           seq;
++    int           races;
++    int           applied;
++    int           stale;
++    int           unmapped;
++    string        what;
++    logic [127:0] old_statistics;
++    logic [127:0] new_statistics;
++    logic [63:0]  model_statistics;
++    r = 200;
++    for (int k = 0; k < 4; k++)
++      join_qp(1010 + k, r, pick(1, 15));
++    wait_idle("event race setup");
++    q        = 1010;
++    races    = 0;
++    applied  = 0;
++    stale    = 0;
++    unmapped = 0;
++    for (int offset = -12; offset <= 15; offset++) begin
++      what = $sformatf("wrong leave %0d cycles after a notification", offset);
++      ind_access(2, r, 0, '0, old_statistics, what);
++      seq = event_seq_next;
++      notification_and_leave(q, wrong_leave_word(q, 1 << pick(0, 8)), offset);
++      rejected_expected++;
++      wait_idle(what);
++      if (sb.last_kind != "event" || sb.last_seq != seq || !last_update_holds(q))
++        fail($sformatf("%s: the notification's update of record %0d did not hold QP %0d", what, r, q));
++      ind_access(2, r, 0, '0, new_statistics, what);
++      if (new_statistics[63:48] != old_statistics[63:48])
++        fail($sformatf("%s: stale_drops of record %0d went from %0d to %0d", what, r,
++                       old_statistics[63:48], new_statistics[63:48]));
++      if (new_statistics[15:0] != old_statistics[15:0] + 16'd1)
++        fail($sformatf("%s: cnp of record %0d went from %0d to %0d", what, r,
++                       old_statistics[15:0], new_statistics[15:0]));
++      ind_check(2, r, what);
++      check_member(q, r, 1, what);
++      check_rejected(what);
++
++      // Both orders are legal with the right record
++      what = $sformatf("right leave %0d cycles after a notification", offset);
++      model_statistics = sb.model.stats[r];
++      notification_and_leave(q, leave_word(q), offset);
++      wait_idle(what);
++      settle_drop_race(r, what);
++      races++;
++      if (sb.model.stats[r][15:0] != model_statistics[15:0])
++        applied++;
++      else if (sb.model.stats[r][63:48] != model_statistics[63:48])
++        stale++;
++      else
++        unmapped++;
++      check_member(q, r, 0, what);
++      check_rejected(what);
++      join_qp(q, r, pick(1, 15));
++      wait_idle(what);
++    end
++    note($sformatf("notification races: %0d wrong leaves rejected, right leaves %0d after the update, %0d stale, %0d unmapped",
++                   races, applied, stale, unmapped));
++  endtask
++
++  // A leave with weight field 0 is taken like any other leave
++  task automatic leave_weight_zero();
++    string what;
++    join_qp(1030, 220, 5);
++    join_qp(1031, 220, 10);
++    join_qp(1032, 221, 15);
++    wait_idle("weight 0 setup");
++
++    what = "leave with weight 0 and a wrong record";
++    offer_command({2'd1, 9'(220 ^ (1 << pick(0, 8))), 4'd0, 6'(random32()), 11'(1030)});
++    rejected_expected++;
++    wait_idle(what);
++    check_member(1030, 220, 1, what);
++    check_rejected(what);
++
++    what = "leave with weight 0";
++    offer_command({2'd1, 9'(220), 4'd0, 6'(random32()), 11'(1030)});
++    wait_idle(what);
++    check_member(1030, 220, 0, what);
++    check_rejected(what);
++
++    what = "last leave with weight 0";
++    offer_command({2'd1, 9'(221), 4'd0, 6'(random32()), 11'(1032)});
++    wait_idle(what);
++    check_member(1032, 221, 0, what);
++    check_rejected(what);
++  endtask
++
++  // A join and a wrong leave of two QPs of one QP-map word, back to back in either order
++  task automatic leave_shared_word();
++    int    base;
++    int    joiner;
++    int    leaver;
++    int    named;
++    string what;
++    for (int v = 0; v < 8; v++) begin
++      base   = 4 * (260 + v);
++      joiner = base + (v & 1);
++      leaver = base + 1 - (v & 1);
++      named  = (v & 2) ? 231 : 230 ^ (1 << pick(0, 8));
++      what   = $sformatf("join of QP %0d to record 231 %s wrong leave of QP %0d naming record %0d", joiner,
++                         (v & 4) ? "after a" : "before a", leaver, named);
++      join_qp(leaver, 230, pick(1, 15));
++      wait_idle(what);
++      if (v & 4) begin
++        offer_command(leave_record_word(leaver, named));
++        join_qp(joiner, 231, pick(1, 15));
++      end else begin
++        join_qp(joiner, 231, pick(1, 15));
++        offer_command(leave_record_word(leaver, named));
++      end
++      rejected_expected++;
++      wait_idle(what);
++      check_member(joiner, 231, 1, what);
++      check_member(leaver, 230, 1, what);
++      check_rejected(what);
++      leave_qp(joiner);
++      leave_qp(leaver);
++      wait_idle(what);
++    end
 +  endtask
 +
 +  task automatic run_leave();
@@ -379,6 +612,13 @@
 +    wait_idle("last member leaves");
 +    check_member(1970, r, 0, "last member leaves");
 +    check_rejected("last member leaves");
++
++    // Further directed cases
++    leave_record_patterns();
++    leave_after_rejoin();
++    leave_event_race();
++    leave_weight_zero();
++    leave_shared_word();
 +    note($sformatf("rejected_commands at the end: %0d", rejected_expected));
 +  endtask
 +
@@ -386,7 +626,7 @@
    // Main
    // ------------------------------------------------------------------
  
-@@ -2930,6 +3245,9 @@
+@@ -2930,6 +3485,9 @@
      command_seq_next     = 0;
      keep_offers          = 0;
      gen_on               = 0;
@@ -396,7 +636,7 @@
      gen_byte_limit       = 1000;
      gen_event_percent    = 0;
      gen_command_percent  = 0;
-@@ -3028,6 +3346,7 @@
+@@ -3028,6 +3586,7 @@
        "indirect":   run_indirect();
        "reset":      run_reset();
        "random":     run_random();
