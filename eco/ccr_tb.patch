@@ -97,7 +97,7 @@
      gen_on     = 0;
      wait_offers_taken(what);
      ready_mode = READY_HIGH;
-@@ -2905,6 +2938,528 @@
+@@ -2905,6 +2938,538 @@
    endtask
  
    // ------------------------------------------------------------------
@@ -275,6 +275,7 @@
 +    int           applied;
 +    int           stale;
 +    int           unmapped;
++    string        timing;
 +    string        what;
 +    logic [127:0] old_statistics;
 +    logic [127:0] new_statistics;
@@ -289,7 +290,11 @@
 +    stale    = 0;
 +    unmapped = 0;
 +    for (int offset = -12; offset <= 15; offset++) begin
-+      what = $sformatf("wrong leave %0d cycles after a notification", offset);
++      if (offset < 0)
++        timing = $sformatf("%0d cycles before", -offset);
++      else
++        timing = $sformatf("%0d cycles after", offset);
++      what = $sformatf("wrong leave %s a notification", timing);
 +      ind_access(2, r, 0, '0, old_statistics, what);
 +      seq = event_seq_next;
 +      notification_and_leave(q, wrong_leave_word(q, 1 << pick(0, 8)), offset);
@@ -309,7 +314,7 @@
 +      check_rejected(what);
 +
 +      // Both orders are legal with the right record
-+      what = $sformatf("right leave %0d cycles after a notification", offset);
++      what = $sformatf("right leave %s a notification", timing);
 +      model_statistics = sb.model.stats[r];
 +      notification_and_leave(q, leave_word(q), offset);
 +      wait_idle(what);
@@ -364,14 +369,19 @@
 +    int    joiner;
 +    int    leaver;
 +    int    named;
++    string order;
 +    string what;
 +    for (int v = 0; v < 8; v++) begin
 +      base   = 4 * (260 + v);
 +      joiner = base + (v & 1);
 +      leaver = base + 1 - (v & 1);
 +      named  = (v & 2) ? 231 : 230 ^ (1 << pick(0, 8));
-+      what   = $sformatf("join of QP %0d to record 231 %s wrong leave of QP %0d naming record %0d", joiner,
-+                         (v & 4) ? "after a" : "before a", leaver, named);
++      if (v & 4)
++        order = "after";
++      else
++        order = "before";
++      what   = $sformatf("join of QP %0d to record 231 %s a wrong leave of QP %0d naming record %0d", joiner,
++                         order, leaver, named);
 +      join_qp(leaver, 230, pick(1, 15));
 +      wait_idle(what);
 +      if (v & 4) begin
@@ -626,7 +636,7 @@
    // Main
    // ------------------------------------------------------------------
  
-@@ -2930,6 +3485,9 @@
+@@ -2930,6 +3495,9 @@
      command_seq_next     = 0;
      keep_offers          = 0;
      gen_on               = 0;
@@ -636,7 +646,7 @@
      gen_byte_limit       = 1000;
      gen_event_percent    = 0;
      gen_command_percent  = 0;
-@@ -3028,6 +3586,7 @@
+@@ -3028,6 +3596,7 @@
        "indirect":   run_indirect();
        "reset":      run_reset();
        "random":     run_random();
