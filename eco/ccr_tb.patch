@@ -331,7 +331,7 @@
 +      join_qp(q, r, pick(1, 15));
 +      wait_idle(what);
 +    end
-+    note($sformatf("notification races: %0d wrong leaves rejected, right leaves %0d after the update, %0d stale, %0d unmapped",
++    note($sformatf("notification races at %0d offsets: right leaves %0d after the update, %0d stale, %0d unmapped",
 +                   races, applied, stale, unmapped));
 +  endtask
 +
