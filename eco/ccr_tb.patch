@@ -164,7 +164,7 @@
 +      fail($sformatf("%s: member rates of record %0d %s QP %0d", what, r, listed ? "hold" : "lack", q));
 +  endtask
 +
-+  // Leaves whose record field has many bits set or clear, each answered by its complement first
++  // Record fields with many bits set or clear, left first with their complement
 +  task automatic leave_record_patterns();
 +    int    records [$];
 +    int    q;
