@@ -86,7 +86,9 @@ periods together, so the alpha decay of a timer increase is never in doubt.
 =======
 
 The sign-off runs are listed below in the order of ``design.json``. The names follow the
-plusargs. Findings R1 to R15 and cases S1 to S4 are those of the design review document.
+plusargs. Findings R1 to R15 and cases S1 to S4 are those of the design review document. The
+last run, ``leave``, belongs to the revision 1.3 bench only. That bench is the same testbench
+and model with the ECO's testbench patch applied, and runs all twelve.
 
 .. list-table::
    :header-rows: 1
@@ -184,6 +186,23 @@ plusargs. Findings R1 to R15 and cases S1 to S4 are those of the design review d
        resets together at 40 ns at a random moment, after which registers, counters and
        tables read their reset values and the probe runs on the default set
      - R5, R8, R10, S2, interface 8
+   * - ``leave`` (revision 1.3, by patch)
+     - Leaves of mapped QPs with the right and a wrong record field. After each case the
+       counter word, the QP-map word, the member list and the record are read back, and a
+       notification must show, or lack, the QP's member rate. A leave 0 to 12 cycles after
+       its join, leaves with ``rate_ready`` low, a core reset in each cycle of a wrong and a
+       right leave, QP-map reads between and racing leaves, and each record bit wrong alone.
+       Records 0, 511, 0x155, 0x0AA and the walking ones and zeros, each left with its
+       complement and then with itself. One leave word repeated after a rejoin to its record
+       (accepted) and to another record (rejected). A notification to the QP with a wrong
+       or right leave from 12 cycles before to 15 cycles after it. After a wrong leave the
+       notification's update must hold the QP and ``stale_drops`` must not move. Leaves
+       with weight 0. A join and a wrong leave of two QPs of one QP-map word back to back,
+       in both orders
+     - Leave rule of revision 1.3 (interface 3.2), interface 7, interface 8.2
+
+In the revision 1.3 bench, a quarter of the random leaves in ``random`` and ``reset`` name a
+wrong record.
 
 Every run also covers the first transfers after power-up. An unmapped event and a rejected
 command are offered during the power-up reset and must be taken in the first cycle their
@@ -237,6 +256,12 @@ The eleven runs take about 2.5 s together on the RTL, and the sign-off bench che
 build, about 40 s. The sign-off coverage check reached 99.7% of the RTL's lines and 99.0% of
 its branches (run signoff-2). Not reached are the test-mode branch of ``ccr_reset_sync``, which
 functional runs never select, and two lines of ``ccr_timer_scan``.
+
+The revision 1.3 bench passed all twelve runs on the patched RTL in 3.8 s, ``leave`` in
+149,267 core cycles with 739 updates (run bench-eco-2). On that RTL the coverage check reached
+99.7% of the lines and 99.0% of the branches, and the mutant check caught 28 of 30 mutants
+over all modules and 19 of 20 in control logic, with the three survivors listed below (run
+function-eco-2). On the base RTL, ``leave``, ``random`` and ``reset`` fail (run bench-eco-2b).
 
 From random starts, ``scanner`` first failed in its timer flood for 45 of 64 simulator seeds
 (seed 3 at 59,467 ns, a notification on record 143 gave 7,794,007 where the model expected

@@ -54,3 +54,8 @@ bench-eco-1d,3084ede,bench by hand on base RTL,,,,,,,,leave without its 25-error
 bench-eco-1,3084ede,ECO bench,,,,,,,,make eco-bench: 16 of 16 bench items pass; leave 82229 cycles; 25% of random leaves with a wrong record field
 function-eco-1,3084ede,ECO bench coverage and mutants,,,,,,,,make eco-function on 4 cores and again by hand with -j 4: lines 99.7% branches 99.0%; mutants 28 of 30 and 19 of 20 with the survivors of release 1.2
 mutants-eco-1s2,3084ede,ECO mutants second draw,,,,,,,,--seed 2: 22 of 30 over all modules (below 26) and 20 of 20 control; eight survivors outside the membership manager
+bench-eco-2,8179d78,ECO bench,,,,,,,,make eco-bench: 16 of 16 bench items pass; leave gains five directed cases (record patterns; repeat after rejoin; notification race; weight 0; shared QP-map word) and takes 149267 cycles with 739 updates
+function-eco-2,8179d78,ECO bench coverage and mutants,,,,,,,,make eco-function on 4 cores: lines 99.7% branches 99.0%; mutants 28 of 30 and 19 of 20 with the draw and verdicts of function-eco-1
+bench-eco-2b,8179d78,bench on base RTL,,,,,,,,ECO bench and model with rtl/ccr_membership.v unpatched: the four failures of bench-eco-1b; leave stops at 1163.7 ns inside its first case
+bench-eco-2d,8179d78,bench by hand on base RTL,,,,,,,,the five new leave cases alone without the error limit: every case fails with 871 errors; the whole leave run without the limit 2137 errors
+bench-eco-2p,8179d78,bench by hand on patched RTL,,,,,,,,the five new leave cases alone from reset: pass in 67757 cycles
