@@ -59,3 +59,8 @@ eco-1b,811e888,ECO route step,,,,0,0,,,router 0 violations on the 36 touched net
 eco-2,811e888,ECO final step,,,,0,0,,,the wires re-encoded into the edited database stopped at the first point with an extension (addPoint overloads); three arguments give the extension
 eco-3,811e888,ECO sign-off,-22.4,-22.4,7.4,0,19,7486.6,55014,first complete ECO: frozen 14 of 14 with 0 cells added removed moved or resized and 36 nets rerouted; equiv and rtl pass; setup miss on the new path to the rejected-command clock gate (spares spread over i12 i13 i15); 19 checker markers and 2 DRC rules between new wires and held nets
 eco-4,4340cd9,ECO sign-off,13.0,0,7.8,0,0,7486.6,55014,16 spares in i13 and i12 (bit matches from NAND2 and OAI21 where XNOR2 cells run out); checker keep-outs: 8 markers in round 1 and none in round 2; every ECO sign-off check passes but record (no row yet); new-path setup +82.9 ps SS and hold +140.0 ps FF
+bench-eco-2,8179d78,ECO bench,,,,,,,,make eco-bench: 16 of 16 bench items pass; leave gains five directed cases (record patterns; repeat after rejoin; notification race; weight 0; shared QP-map word) and takes 149267 cycles with 739 updates
+function-eco-2,8179d78,ECO bench coverage and mutants,,,,,,,,make eco-function on 4 cores: lines 99.7% branches 99.0%; mutants 28 of 30 and 19 of 20 with the draw and verdicts of function-eco-1
+bench-eco-2b,8179d78,bench on base RTL,,,,,,,,ECO bench and model with rtl/ccr_membership.v unpatched: the four failures of bench-eco-1b; leave stops at 1163.7 ns inside its first case
+bench-eco-2d,8179d78,bench by hand on base RTL,,,,,,,,the five new leave cases alone without the error limit: every case fails with 871 errors; the whole leave run without the limit 2137 errors
+bench-eco-2p,8179d78,bench by hand on patched RTL,,,,,,,,the five new leave cases alone from reset: pass in 67757 cycles
