@@ -49,3 +49,4 @@ signoff-9,9b12b39,whole sign-off,12.0,0,7.7,0,0,7486.6,55014,release 1.2 clean b
 signoff-9b,9b12b39,finish,17.3,0,7.7,0,0,,,second clean build of the same commit: every checkpoint to 6_final.odb and 6_final.def equal to signoff-9; GDS differs only in date stamps
 signoff-9r,9b12b39,release sign-off,12.0,0,7.7,0,0,7486.6,55014,signoff run --release on the signoff-9 layout: SIGNOFF PASS 28 passed; record 19 of 19
 grt-9t,f42a2e9,global route,0.8,0,4.0,0,,,,trial through global route with the spare islands: slack as signoff-9 but straight corridor guides on 2228 nets (2176 corridor and 52 spare tie nets taken as corridor for being dont_touch); fixed in 9b12b39
+trace-1,9b12b39,global route,0.8,0,4.0,0,,,,signoff-9 and signoff-8 global-route stages repeated at 4 threads with guides equal to their builds; the second full route of signoff-9 took 14 extra iterations (4) and detoured 135 column-C crossers (56); net13854 guides 230.4 um (139.1) and core_rst_n net14367 136.3 um (41.6); corridor nets left out of that route: 3 detoured crossers
