@@ -64,3 +64,4 @@ function-eco-2,8179d78,ECO bench coverage and mutants,,,,,,,,make eco-function o
 bench-eco-2b,8179d78,bench on base RTL,,,,,,,,ECO bench and model with rtl/ccr_membership.v unpatched: the four failures of bench-eco-1b; leave stops at 1163.7 ns inside its first case
 bench-eco-2d,8179d78,bench by hand on base RTL,,,,,,,,the five new leave cases alone without the error limit: every case fails with 871 errors; the whole leave run without the limit 2137 errors
 bench-eco-2p,8179d78,bench by hand on patched RTL,,,,,,,,the five new leave cases alone from reset: pass in 67757 cycles
+trace-1,9b12b39,global route,0.8,0,4.0,0,,,,signoff-9 and signoff-8 global-route stages repeated at 4 threads with guides equal to their builds; the second full route of signoff-9 took 14 extra iterations (4) and detoured 135 column-C crossers (56); net13854 guides 230.4 um (139.1) and core_rst_n net14367 136.3 um (41.6); corridor nets left out of that route: 3 detoured crossers
