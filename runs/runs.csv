@@ -33,7 +33,7 @@ signoff-6,c100ef3,whole sign-off,26.1,0,2.0,0,0,7612.3,57329,clean build with si
 signoff-6r,c100ef3,release sign-off,26.1,0,2.0,0,0,7612.3,57329,signoff run --release on the signoff-6 layout: SIGNOFF PASS 28 passed; record 19 of 19 within 2%
 views-2,4c8fea8,hand-off views,26.1,0,2.0,,,,,signoff-6 layout; late and early Liberty per corner read with -max and -min; earliest clock to output within -5.4 ps of flat (was up to +457.2 ps at SS); 5 planted views each fail only their own comparison
 scan-1,7697ed7,clock tree,4.8,0,4.6,,,,,4 threads; every leaf whole in one chain half: links across leaves 1310 (2102 at 46379df); hold buffers on scan links 477 (803); all hold buffers 6549 (6872); chains 802 to 814; scan shift of the 4_cts netlist passes
-cts-7,0728864,global route,0.6,0,10.0,0,,,,release 1.0 scan database; early leaves one stage up, late leaves +50 ps aim, macro clocks 41 to 77 ps ahead; hold buffers 3406 at the tree (6867) and 3791 at global route; first rank -32.6 ps at SS and -14.2 ps at FF from the mean
+cts-7,0728864,global route,0.6,0,10.0,0,,,,release 1.0 scan database; early leaves one stage up; late leaves +50 ps aim; macro clocks 41 to 77 ps ahead; hold buffers 3406 at the tree (6867) and 3791 at global route; first rank -32.6 ps at SS and -14.2 ps at FF from the mean
 holdloss-1,13221c6,hold loss,,,2.0,,,,,signoff-6 layout; hold loss against sign-off at FF func p99 9.0 ps and worst 20.2 ps from global route and 0.0 ps from the ECO view; 18 ps at global route and 3 ps in the ECO proposed
 signoff-7,423e722,whole sign-off,17.8,0,4.4,0,0,7439.3,55033,release 1.1 clean build with signoff/pending empty: SIGNOFF PASS 27 passed; every own check passes; hold buffers 5432 (7695); port skew 47.2 ps SS; corridor 231.7 ps; 62.3 mW
 signoff-7b,423e722,finish,17.8,0,4.4,0,0,,,second clean build of the same commit to the GDS: every checkpoint to 6_final.odb and 6_final.def equal to signoff-7; finish stage killed once for memory while both builds ran it and repeated alone
