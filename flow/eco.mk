@@ -76,7 +76,6 @@ eco-function: $(ECO_SRC)/contents.sha256
 # The ECO reads the base's final database and writes its own under the ECO
 # folder, so the base checkpoints stay as built.
 ECO_SCRIPT := eco/leave_record.tcl
-ECO_MODES  := func shift
 ECO_RUN    := RESULTS_DIR=$(ECO_DIR) REPORTS_DIR=$(ECO_DIR)/reports ECO_BASE=$(DESIGN_DIR)/6_final.odb \
               SDC_FILE=$(BACKEND_SDC) VIEWS_DIR=$(ECO_DIR)/views
 
@@ -123,8 +122,8 @@ $(ECO_DIR)/6_final.odb $(ECO_DIR)/6_final.def: $(ECO_DIR)/6_final.gds
 ECO_MAKE := $(MAKE) --no-print-directory DESIGN_DIR=$(ECO_DIR) ECO_REVISION=1
 
 eco: $(ECO_DIR)/6_final.gds $(ECO_DIR)/1_synth.v
-	$(foreach mode,$(ECO_MODES),$(call eco_step,timing,SIGNOFF_MODE=$(mode),_$(mode))
-	)
+	$(call eco_step,timing,SIGNOFF_MODE=func,_func)
+	$(call eco_step,timing,SIGNOFF_MODE=shift,_shift)
 	@$(ECO_MAKE) views
 
 # The picture of the spares and nets that the change used, for doc/img
