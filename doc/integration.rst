@@ -389,3 +389,11 @@ request crossing, and the worst setup slack +12.0 ps at SS, on the path from ``r
 into the beat buffer of the rate output. In shift mode the worst setup slack is +38.7 ps at
 SS, from ``core_rst_n`` under its one-period bound. The worst signal slew is 317.5 ps at SS
 (limit 320 ps), on a placement-repair net that crosses the middle macro column.
+
+The last two figures have one cause. The second full global route of the base, after the
+repair at global route, sent nets that cross column C round its north end instead of through
+the 4 um gap between records 1 and QP map 1, and no slew repair follows that route. About
+half of the gap's wiring in that route is the corridor's own, which the stage replaces with
+straight guides afterwards. A fix leaves the corridor nets out of global routing and repairs
+slew once more after the last global route. It changes the base, so it is listed for a later
+release. Revision 1.3 leaves both figures as they are.
