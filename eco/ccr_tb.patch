@@ -62,7 +62,125 @@
        gen_commands++;
      end else begin
        offer_command({2'(pick(2, 3)), 30'(random32())});
-@@ -2624,9 +2649,12 @@
+@@ -1982,8 +2007,12 @@
+   bit             scanner_reading = 0;
+   bit             scanner_reader_done = 0;
+ 
++  localparam int SLOW_RECORD = 302;
++
+   task automatic run_scanner();
+-    params_t p;
++    params_t      p;
++    logic [127:0] stage_word;
++    logic [127:0] stage_data;
+     int      streamed [2];
+     int      watched [$];
+     int      q;
+@@ -2143,6 +2172,67 @@
+     timer_min_gap = 0;
+     note($sformatf("timer increases seen: %0d", timer_updates));
+ 
++    // Slow tick against the sweep bound
++    // A tick of 2,560 cycles puts 16 ticks beyond the worst sweep of 32,768 cycles, so a scan
++    // compare that misreads bit 4 of the period shows as an increase past the bound.
++    // The timers stop before the new set, since a timer increase at line rate looks the same
++    // under either set and the model could not tell which one decayed alpha.
++    p.rate_period  = 12'd0;
++    p.alpha_period = 12'd0;
++    write_params(p);
++    wait_idle("timers off before the slow tick");
++    p.tick_divider = 16'd2560;
++    p.rate_period  = 12'd1;
++    p.alpha_period = 12'd0;
++    write_params(p);
++    join_qp(q++, SLOW_RECORD, 4);
++    join_qp(q++, SLOW_RECORD, 11);
++    wait_idle("slow tick setup");
++    bound = 2560 + 32768 + 200;
++    for (int k = 0; k < 3; k++) begin
++
++      // Notification, or a record written with the byte stage one below FAST_STAGES
++      if (k == 0) begin
++        last_event_beat[SLOW_RECORD] = -1;
++        cnp(member_qp(SLOW_RECORD, 0));
++        start = core_cycle;
++        while (last_event_beat[SLOW_RECORD] < 0 && core_cycle - start < 3000)
++          @(negedge core_clk);
++      end else begin
++        p.rate_period = 12'd0;
++        write_params(p);
++        wait_idle("stage record write");
++        stage_word = '0;
++        stage_word[23:0]  = 24'd1000000;
++        stage_word[47:24] = 24'd2000000;
++        stage_word[63:48] = 16'h1000;
++        stage_word[92:88] = (k == 1) ? 5'd0 : 5'(p.fast_stages - 1);
++        stage_word[97:93] = 5'(p.fast_stages - 1);
++        stage_word[122]   = 1'b1;
++        ind_access(0, SLOW_RECORD, 1, stage_word, stage_data, "stage record write");
++        model_write(0, SLOW_RECORD, stage_word);
++        p.rate_period = 12'd1;
++        write_params(p);
++      end
++
++      // First timer increase within one tick and one sweep
++      timer_first_cycle[SLOW_RECORD] = -1;
++      start = core_cycle;
++      while (timer_first_cycle[SLOW_RECORD] < 0 && core_cycle - start < bound)
++        @(negedge core_clk);
++      if (timer_first_cycle[SLOW_RECORD] < 0)
++        fail($sformatf("record %0d: no timer increase within %0d cycles at a period of 1 tick of 2560 cycles",
++                       SLOW_RECORD, bound));
++      else
++        note($sformatf("record %0d: slow tick case %0d, timer increase after %0d cycles", SLOW_RECORD, k,
++                       timer_first_cycle[SLOW_RECORD] - start));
++    end
++    p.rate_period  = 12'd0;
++    write_params(p);
++    wait_idle("slow tick");
++    ind_check(0, SLOW_RECORD, "slow tick record");
++    p.tick_divider = 16'd1;
++
+     // Timer flood on records 128 to 255
+     p.rate_period  = 12'd0;
+     p.alpha_period = 12'd0;
+@@ -2613,6 +2703,35 @@
+         end
+       end
+     end
++
++    // Access started during a core reset
++    // The access is aborted at once, and ind_busy stays set until the core has left reset.
++    fork
++      begin
++        reset_moment(core_period);
++        pulse_resets(1, 0, 400.0);
++      end
++      begin
++        #(1.0);
++        fabric_wait(6);
++        ind_request(0, IND_X, 0, '0);
++        read_status(status);
++        if (!status[STATUS_IND_ABORT] || !status[STATUS_IND_BUSY])
++          fail($sformatf("STATUS %h right after an access started during a core reset", status));
++        fabric_wait(20);
++        read_status(status);
++        if (!status[STATUS_IND_BUSY])
++          fail($sformatf("STATUS %h: ind_busy cleared while the core is in reset", status));
++      end
++    join
++    wait_core_open("access during core reset");
++    ind_wait(status, "access during core reset");
++    if (!status[STATUS_IND_ABORT] || status[STATUS_IND_ERROR])
++      fail($sformatf("STATUS %h after an access started during a core reset", status));
++    ahb_write(ADDR_STATUS, 32'h0000_0008);
++    read_status(status);
++    if (status[STATUS_IND_ABORT])
++      fail("ind_abort not cleared by writing 1");
+     ind_check(4, 0, "counters at the end");
+   endtask
+ 
+@@ -2624,9 +2743,12 @@
      int used [int];
      int r;
      if (records == 0) begin
@@ -78,7 +196,7 @@
        return;
      end
      gen_records.delete();
-@@ -2665,6 +2693,9 @@
+@@ -2665,6 +2787,9 @@
      wait_idle("pool joins");
      gen_events          = 0;
      gen_commands        = 0;
@@ -88,7 +206,7 @@
      gen_event_percent   = 60;
      gen_command_percent = 6;
      gen_on              = 1;
-@@ -2672,6 +2703,8 @@
+@@ -2672,6 +2797,8 @@
  
    task automatic stop_traffic(string what);
      note($sformatf("%s: %0d events and %0d commands offered", what, gen_events, gen_commands));
@@ -97,7 +215,28 @@
      gen_on     = 0;
      wait_offers_taken(what);
      ready_mode = READY_HIGH;
-@@ -2905,6 +2938,538 @@
+@@ -2792,6 +2919,20 @@
+       end
+     ind_check(3, gen_qps[0] >> 2, "QP map after both resets");
+     probe_parameters("defaults after both resets");
++
++    // Raw resets in test mode
++    // With test_mode high each raw reset bypasses its synchronizer, so both domains must stay
++    // out of reset while the reset pins are high.
++    fabric_wait(2);
++    test_mode = 1'b1;
++    fabric_wait(4);
++    read_status(status);
++    if (status[4:0] != 5'b00001)
++      fail($sformatf("STATUS %h in test mode with both resets high", status));
++    check_registers("registers in test mode");
++    test_mode = 1'b0;
++    fabric_wait(4);
++    check_registers("registers after test mode");
+   endtask
+ 
+   // ------------------------------------------------------------------
+@@ -2905,6 +3046,538 @@
    endtask
  
    // ------------------------------------------------------------------
@@ -636,7 +775,7 @@
    // Main
    // ------------------------------------------------------------------
  
-@@ -2930,6 +3495,9 @@
+@@ -2930,6 +3603,9 @@
      command_seq_next     = 0;
      keep_offers          = 0;
      gen_on               = 0;
@@ -646,7 +785,7 @@
      gen_byte_limit       = 1000;
      gen_event_percent    = 0;
      gen_command_percent  = 0;
-@@ -3028,6 +3596,7 @@
+@@ -3028,6 +3704,7 @@
        "indirect":   run_indirect();
        "reset":      run_reset();
        "random":     run_random();
