@@ -262,6 +262,10 @@ The revision 1.3 bench passed all twelve runs on the patched RTL in 3.8 s, ``lea
 99.7% of the lines and 99.0% of the branches, and the mutant check caught 28 of 30 mutants
 over all modules and 19 of 20 in control logic, with the three survivors listed below (run
 function-eco-2). On the base RTL, ``leave``, ``random`` and ``reset`` fail (run bench-eco-2b).
+Three more cases (an access started during a core reset, a rate timer on a slow tick with the
+byte stage one below ``FAST_STAGES``, and raw resets in test mode) raise the second draw
+(``--seed 2``) from 22 to 26 of 30, with coverage at 99.7% of the lines and 99.2% of the
+branches (runs bench-eco-3 and function-eco-3).
 
 From random starts, ``scanner`` first failed in its timer flood for 45 of 64 simulator seeds
 (seed 3 at 59,467 ns, a notification on record 143 gave 7,794,007 where the model expected

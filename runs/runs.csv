@@ -65,3 +65,7 @@ bench-eco-2b,8179d78,bench on base RTL,,,,,,,,ECO bench and model with rtl/ccr_m
 bench-eco-2d,8179d78,bench by hand on base RTL,,,,,,,,the five new leave cases alone without the error limit: every case fails with 871 errors; the whole leave run without the limit 2137 errors
 bench-eco-2p,8179d78,bench by hand on patched RTL,,,,,,,,the five new leave cases alone from reset: pass in 67757 cycles
 trace-1,9b12b39,global route,0.8,0,4.0,0,,,,signoff-9 and signoff-8 global-route stages repeated at 4 threads with guides equal to their builds; the second full route of signoff-9 took 14 extra iterations (4) and detoured 135 column-C crossers (56); net13854 guides 230.4 um (139.1) and core_rst_n net14367 136.3 um (41.6); corridor nets left out of that route: 3 detoured crossers
+mutants-eco-3b,de5f02b,ECO mutants second draw,,,,,,,,--seed 2 -j 4 on the bench of bench-eco-2 again: 22 of 30 over all modules (below 26) with the eight survivors of mutants-eco-1s2
+mutants-eco-3s2,9a925e8,ECO mutants second draw,,,,,,,,--seed 2 -j 4: 26 of 30 over all modules (bar 26); access during core reset and slow-tick scanner and test-mode reset cases catch survivors 1 7 14 30; 3 11 12 22 remain
+bench-eco-3,9a925e8,ECO bench,,,,,,,,make eco-bench: 16 of 16 bench items pass; scanner 66 us (61) indirect 136 us (135) reset 18 us
+function-eco-3,9a925e8,ECO bench coverage and mutants,,,,,,,,make eco-function on 4 cores: lines 99.7% branches 99.2%; mutants 28 of 30 and 19 of 20 with the draw and verdicts of function-eco-2
