@@ -22,19 +22,20 @@ and 40 touched nets. The first round left 8 markers on touched nets and the seco
     [INFO DRT-0199]   Number of violations = 0.
     leave_record: no checker marker on a touched net
 
-The checker took 26 s over the area (4.8 GB). The touched nets use M2 to M5 only:
+The checker took 26 s over the area (4.8 GB). The touched nets of the second round use M2
+to M5 only:
 
 =======  ==================  ==================
 Layer    Base (um, vias)     ECO (um, vias)
 =======  ==================  ==================
-M2       43.5                125.2
-M3       153.5               306.1
-M4       6.4                 168.4
-M5       3.1                 37.9
+M2       43.5                126.1
+M3       153.5               304.8
+M4       6.4                 167.4
+M5       3.1                 38.7
 VIA12    175                 188
-VIA23    266                 553
-VIA34    19                  247
-VIA45    2                   79
+VIA23    266                 548
+VIA34    19                  251
+VIA45    2                   80
 =======  ==================  ==================
 
 The flow's timing of the paths through the new logic, on extracted parasitics::

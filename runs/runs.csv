@@ -69,3 +69,5 @@ mutants-eco-3b,de5f02b,ECO mutants second draw,,,,,,,,--seed 2 -j 4 on the bench
 mutants-eco-3s2,9a925e8,ECO mutants second draw,,,,,,,,--seed 2 -j 4: 26 of 30 over all modules (bar 26); access during core reset and slow-tick scanner and test-mode reset cases catch survivors 1 7 14 30; 3 11 12 22 remain
 bench-eco-3,9a925e8,ECO bench,,,,,,,,make eco-bench: 16 of 16 bench items pass; scanner 66 us (61) indirect 136 us (135) reset 18 us
 function-eco-3,9a925e8,ECO bench coverage and mutants,,,,,,,,make eco-function on 4 cores: lines 99.7% branches 99.2%; mutants 28 of 30 and 19 of 20 with the draw and verdicts of function-eco-2
+signoff-10,aa88366,whole sign-off,13.0,0,7.8,0,0,7486.6,55014,release 1.3 clean build: base checkpoints to 6_final.odb and 6_final.def equal to signoff-9 and SIGNOFF PASS 27 passed; ECO of 16 spares and 40 rerouted nets SIGNOFF PASS 28 passed with frozen 14 of 14 and 0 cells added removed moved or resized; every own check passes on both; make restarted once after detailed routing for the ECO recipe fix of 0c0ebe9
+signoff-10b,0c0ebe9,ECO,,,,0,0,,,second build: base of commit b2e21f8 built clean with checkpoints equal to signoff-9; make eco gave an ECO 6_final.odb and 6_final.def equal to signoff-10 and a GDS equal but for date stamps

@@ -6,14 +6,19 @@ runs one DCQCN recursion per record, and splits each record's rate among up to e
 queue pairs by weight, four member rates per cycle. The port's 1,088-bit transmit bus
 crosses the same outline west to east through two scanned register stages. The block holds
 ten SRAM macros and 55,014 placed standard cells, taps, fill and decap aside (run signoff-9).
+Release 1.3 is a revision made in the metal layers alone on that layout: a leave command must
+name the record that its queue pair belongs to (section Release 1.3).
 
 <img src="doc/img/layout_final_small.png" width="300" alt="Routed samtsel_ccr: macros magenta, pass-through ranks yellow, bus corridor blue; supply, fill and other routing hidden">
 
 ## Results
 
-Every figure below comes from run signoff-9, `make signoff` on a clean checkout of commit
-9b12b39 (release 1.2, RTL frozen at ee28165), unless the row names another run. The runs are
-listed in `runs/runs.csv`, and the record of this one is `runs/signoff-9.rst`.
+Every figure below is of the base layout and comes from run signoff-9, `make signoff` on a
+clean checkout of commit 9b12b39 (release 1.2, RTL frozen at ee28165), unless the row names
+another run. Run signoff-10, on the release 1.3 commit, rebuilt the same base layout and gave
+the same figures. The figures of the ECO revision are in the section Release 1.3. The runs
+are listed in `runs/runs.csv`, and the records of these two are `runs/signoff-9.rst` and
+`runs/signoff-10.rst`.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -46,6 +51,83 @@ its global routing are shown below.
 
 <img src="doc/img/layout_final.png" width="400" alt="Routed samtsel_ccr"> <img src="doc/img/congestion_final.png" width="300" alt="Congestion map of global routing">
 
+## Release 1.3
+
+Release 1.3 is a functional change made in the metal layers alone on the routed database of
+release 1.2. A leave whose record field differs from the record that the QP map names for
+its QP is now rejected and counted in `rejected_commands`, so software can refuse a stale or
+mistargeted leave (interface specification, section 3.2). Joins, QP-map reads, the rate
+engine and the ports are unchanged. The RTL (frozen at ee28165), the testbench, the macro
+models and the flow scripts that build release 1.2 stay as they are. The RTL and testbench
+changes are patches in `eco/` that make applies to a copy, and `eco/leave_record.tcl`
+rewires spare cells on the release 1.2 `6_final.odb` (specification, section 11;
+integration notes, section 10).
+
+`make signoff` on a clean checkout, with `signoff/pending` empty (run signoff-10), rebuilt
+the base layout with every checkpoint equal to that of release 1.2 (signoff-9) and ended
+**SIGNOFF PASS** for the base (27 checks passed), then built the ECO revision and ended
+**SIGNOFF PASS** for it (28 checks passed, frozen among them). Every own check of the make
+passed on both layouts. The ECO was built from commit aa88366. The make was restarted once,
+after its detailed route, to take a fix of the ECO's make recipe, and no stage ran twice
+(`runs/signoff-10.rst`). `signoff run --release` passed on both (signoff-10r). A
+second build of the ECO revision from another clean build of the base (signoff-10b) gave the
+same ECO database. `make eco` builds the revision from the base database, and
+`signoff/samtsel_ccr_eco.toml` signs it off against the same limits, with the base layout as
+its frozen start.
+
+<img src="doc/img/eco_leave_record.png" width="400" alt="Spare islands of the release 1.3 layout, with the spares that the change uses and the nets that it touched">
+
+| Figure | Release 1.3 | Run |
+|---|---|---|
+| Change | leave rejected when its record field differs from the QP map's record for the QP | |
+| Spares used, by type | 16: 6 XNOR2x1, 3 NAND2x1, 3 OAI21x1, 3 AND4x1, 1 INVx1, all RVT, 10 in island i13 and 6 in i12 | signoff-10, `make spare-report` |
+| Spares left | 698 of 714, every one of the 26 islands with gates and flops left; largest distance to an island 32.6 um | signoff-10, `make spare-report` |
+| Cells added, removed, moved, resized | 0, 0, 0, 0 | signoff-10, frozen |
+| Nets rerouted | 40 (20 base nets, 16 new nets, 4 tie nets) | signoff-10, frozen |
+| Layers changed | M2 to M5 and VIA12 to VIA45; M1 and M6 to M9 and their vias unchanged | signoff-10, frozen and the ECO's layer report |
+| Setup slack, func SS / shift SS | +13.0 / +38.7 ps (release 1.2: +12.0 / +38.7 ps) | signoff-10 |
+| Hold slack, FF / TT / SS | +7.8 / +16.1 / +28.4 ps (release 1.2: +7.7 / +16.4 / +28.8 ps) | signoff-10 |
+| Worst setup and hold through the new logic | setup +82.9 ps at SS, `qp_q[1]` to the enable of the rejected-command clock gate; hold +140.0 ps at FF, `word_q[15]` to `state_q[2]` | signoff-10, ECO timing report |
+| Clock-pin slew at TT | 38.5 ps (54 ps aimed at, 60 ps limit) | signoff-10, `make clock-report` |
+| Pass-through wires at SS | 186.7 ps worst load, 0 of 3,288 over 260 ps, no SLVT cell | signoff-10, `make corridor-report` |
+| Port registers from their mean, SS | 48.0 ps (50 ps aimed at) | signoff-10 |
+| Signal slew at SS | 317.5 ps (limit 320 ps), the base net of release 1.2, which no touched net meets | signoff-10 |
+| Power on the workload, leakage | 62.25 mW, leakage 1.319 mW (release 1.2: the same) | signoff-10 |
+| Equivalence | equiv (final netlist against the resynthesised patched RTL) and rtl (against the patched RTL) pass | signoff-10 |
+| Testbench of revision 1.3 | 16 of 16 bench items with the new `leave` run; coverage 99.7% lines and 99.2% branches; mutants 28 of 30 and 19 of 20 (and 26 of 30 on a second draw); gate simulation 24 of 24 | signoff-10 |
+
+The spares stand in islands i13 and i12 of channel 1, beside the QP-map entry cells that
+feed the comparison. The first complete trial took them from three islands and missed setup
+by 22.4 ps at the counter's clock-gate enable (run eco-3); the edit step now builds a bit
+match from a NAND2 and an OAI21 of the same island once its XNOR2 cells are used (eco-4).
+The scratch router of the ECO does not apply corner-spacing and end-of-line rules against the
+held wires, so the script runs the router's checker over the touched area afterwards and
+routes again with a keep-out at each marker. Two rounds were needed in every build. Records:
+`runs/eco-1.rst` to `runs/eco-4.rst`, `runs/bench-eco-1.rst` to `runs/bench-eco-3.rst`,
+`runs/trace-1.rst` and `runs/signoff-10.rst`.
+
+Closed in this release: the leave rule of the interface specification (revision 1.3), its
+review (design review, section 3), the patches and their testbench cases, which fail on the
+base RTL (bench-eco-1 and bench-eco-2), the ECO script and its make stage, the ECO sign-off
+with a frozen base, every margin of release 1.2 on the ECO layout, the two figures that
+release 1.2 left unexplained, and a second draw of mutants that had left eight survivors.
+
+Open:
+
+- The 317.5 ps slew and the shift-mode setup of the `core_rst_n` path (+38.7 ps) come from
+  the base's second full global route, which took nets that cross column C round its north
+  end and is followed by no slew repair (`runs/trace-1.rst`). The fix, leaving the corridor
+  nets out of global routing and repairing slew after the last global route, changes the
+  base and is listed for a later release.
+- No register tells the revisions apart (design review E1). The integration notes, section
+  10.1, give a probe, and a readable revision mark is listed for a later revision.
+- Four mutants of the second draw survive: two change loads of clock-gated registers that
+  no output can see, one needs 2^27 reserved events, and one shifts the slot phase, which the
+  specification leaves free (`runs/bench-eco-3.rst`).
+- The items that release 1.2 left open stand: input-port hold buffers (2,976 against 500),
+  the first-rank inputs' hold margin at global route, and no analysis of the decap's
+  capacitance or of dynamic drop.
+
 ## Release 1.2
 
 Release 1.2 is the routed database of run signoff-9: `make signoff` on a clean checkout of
@@ -53,8 +135,10 @@ commit 9b12b39, with `signoff/pending` empty. It ended **SIGNOFF PASS** with 27 
 passed, and every own check of the make passed. `signoff run --release` on the same layout
 ended SIGNOFF PASS with 28 checks passed, the recorded figures among them (signoff-9r). A
 second clean build of the same commit (signoff-9b) gave the same databases and DEF, and a GDS
-that differs only in its date stamps. The commits after 9b12b39 change only records, documents and the wording of the audit report, so
-`make signoff` on them rebuilds the same layout. The RTL (frozen at ee28165), the testbench,
+that differs only in its date stamps. It stays buildable from its commit: in a clean clone,
+`git checkout 9b12b39`, link `build/` to an empty folder, and run `make signoff NUM_THREADS=8`.
+The base part of `make signoff` at the release 1.3 commit rebuilds the same layout
+(signoff-10). The RTL (frozen at ee28165), the testbench,
 the macro models and the port contract of the SDC are those of release 1.1. The release
 readies the routed database for a later functional change made in the metal layers alone:
 
