@@ -98,7 +98,7 @@ its frozen start.
 
 The spares stand in islands i13 and i12 of channel 1, beside the QP-map entry cells that
 feed the comparison. The first complete trial took them from three islands and missed setup
-by 22.4 ps at the counter's clock-gate enable (run eco-3); the edit step now builds a bit
+by 22.4 ps at the counter's clock-gate enable (run eco-3). The edit step now builds a bit
 match from a NAND2 and an OAI21 of the same island once its XNOR2 cells are used (eco-4).
 The scratch router of the ECO does not apply corner-spacing and end-of-line rules against the
 held wires, so the script runs the router's checker over the touched area afterwards and
