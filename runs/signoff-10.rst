@@ -110,7 +110,16 @@ The make ended with status 0 at 20:54.
 
 ``signoff run --release`` on both layouts (signoff-10r) gave the results below.
 
-RELEASE
+::
+
+    SIGNOFF PASS samtsel_ccr: 28 passed; not applicable: lock, frozen, antenna, rebuilt,
+    levels, faults
+    SIGNOFF PASS samtsel_ccr_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels,
+    faults
+
+The record check passed 19 of 19 figures for each, against the rows that this run wrote to
+``runs/signoff.csv``. Both release runs ran at the same time as a CI run of commit d56d7e5
+(``.ci/run`` with an empty HOME, 998 s, passed).
 
 3. Second build
 ===============
