@@ -69,9 +69,9 @@ the base layout with every checkpoint equal to that of release 1.2 (signoff-9) a
 **SIGNOFF PASS** for it (28 checks passed, frozen among them). Every own check of the make
 passed on both layouts. The ECO was built from commit aa88366. The make was restarted once,
 after its detailed route, to take a fix of the ECO's make recipe, and no stage ran twice
-(`runs/signoff-10.rst`). `signoff run --release` passed on both, with 28 and 29 checks and the record check at 19 of 19 each (signoff-10r). A
-second build of the ECO revision from another clean build of the base (signoff-10b) gave the
-same ECO database. `make eco` builds the revision from the base database, and
+(`runs/signoff-10.rst`). `signoff run --release` passed on both, with 28 and 29 checks and
+the record check at 19 of 19 each (signoff-10r). A second build of the ECO revision from
+another clean build of the base (signoff-10b) gave the same ECO database. `make eco` builds the revision from the base database, and
 `signoff/samtsel_ccr_eco.toml` signs it off against the same limits, with the base layout as
 its frozen start.
 
