@@ -186,4 +186,3 @@ test-audit: $(DESIGN_DIR)/1_synth.v $(LIB_DIR)/contents.sha256
 -include flow/backend.mk
 -include flow/reports.mk
 include flow/checks.mk
-include flow/eco.mk

@@ -141,16 +141,11 @@ $(eval $(call stage,finish))
 
 finish: $(DESIGN_DIR)/6_final.gds
 
-# The ECO revision's final layout comes from its own stage (eco.mk). Its
-# views and reports reuse the targets below with DESIGN_DIR set to its
-# folder and ECO_REVISION set, so this rule must not claim its files.
-ifeq ($(ECO_REVISION),)
 $(DESIGN_DIR)/6_final.gds: $(STAMP_DIR)/finish.stamp
 	$(call backend_run,flow/finish.tcl,6_final,)
 	@grep '^finish:\|^stream_gds:' $(LOG_DIR)/6_final.log
 
 $(DESIGN_DIR)/6_final.odb $(DESIGN_DIR)/6_final.def: $(DESIGN_DIR)/6_final.gds
-endif
 
 # ------------------------------------------------------------------
 # Hand-off views
