@@ -19,7 +19,11 @@ YOSYS        ?= yosys
 OPENROAD     ?= openroad
 TCLSH        ?= tclsh
 
-export FLOW_HOME NUM_THREADS LIB_DIR
+# Functional core period. Only a trial of a faster grade changes it, in a
+# build folder of its own.
+CORE_PERIOD_PS ?= 1176
+
+export FLOW_HOME NUM_THREADS LIB_DIR CORE_PERIOD_PS
 
 .DELETE_ON_ERROR:
 .PHONY: all lib synth synth-timing audit test-restricted-lib test-audit FORCE
@@ -87,7 +91,7 @@ SYNTH_RTL_LIST   := flow/rtl_files.txt
 SYNTH_VT_ORDER   ?= RVT LVT
 SYNTH_ABC_SCRIPT ?= $(FLOW_HOME)/scripts/abc_area.script
 SYNTH_OPTIONS    ?= -booth
-SYNTH_DELAY_PS   ?= 1176
+SYNTH_DELAY_PS   ?= $(CORE_PERIOD_PS)
 SYNTH_DONT_USE   ?= *xp*_ASAP7* *x1p*_ASAP7*
 
 RTL_FILES := $(shell sed -e 's/\#.*//' $(SYNTH_RTL_LIST) 2>/dev/null)

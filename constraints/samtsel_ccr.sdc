@@ -27,7 +27,13 @@ if {abs([sta::time_sta_ui 1e-12] - 1.0) > 1e-6} {
 # Clocks
 # ------------------------------------------------------------------
 
-set core_period   [dict get {func 1176 shift 10000} $mode]
+# A trial of a faster grade sets CORE_PERIOD_PS. The reset and crossing
+# bounds follow the functional period in both modes.
+set core_func_period 1176
+if {[info exists ::env(CORE_PERIOD_PS)]} {
+    set core_func_period $::env(CORE_PERIOD_PS)
+}
+set core_period   [dict get [list func $core_func_period shift 10000] $mode]
 set fabric_period [dict get {func 2500 shift 10000} $mode]
 
 create_clock -name core_clk   -period $core_period   [get_ports core_clk]
@@ -138,7 +144,7 @@ set reset_ports [get_ports {core_rst_n fabric_rst_n}]
 # In shift mode test_mode routes it around the synchronizer, and the bound then
 # also covers its paths to the logic and into the other domain. Paths on to the
 # outputs stay untimed, because their budgets exceed the bound.
-set_max_delay 1176 -ignore_clock_latency -from $reset_ports -to [all_registers]
+set_max_delay $core_func_period -ignore_clock_latency -from $reset_ports -to [all_registers]
 
 # No hold or removal check on a reset that the synchronizers release
 set_false_path -hold -from $reset_ports
@@ -152,10 +158,10 @@ set_false_path -hold -from $reset_ports
 # synchronizer. A bound of one core period each way is therefore enough.
 
 # Core to fabric: response words and status levels
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fabric_clk]
+set_max_delay $core_func_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fabric_clk]
 
 # Fabric to core: parameter and request words
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks core_clk]
+set_max_delay $core_func_period -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks core_clk]
 
 # No hold check from core to fabric, the clocks being asynchronous
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fabric_clk]

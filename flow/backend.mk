@@ -28,7 +28,7 @@ endef
 # ------------------------------------------------------------------
 
 scan_INPUTS   := $(BACKEND_SETUP) flow/scan_stitch.tcl $(BACKEND_SDC) $(DESIGN_DIR)/3_place.odb
-scan_SETTINGS := $(BACKEND_THREADS)
+scan_SETTINGS := $(BACKEND_THREADS) | $(CORE_PERIOD_PS)
 $(eval $(call stage,scan))
 
 scan: $(DESIGN_DIR)/3_scan.odb
@@ -42,7 +42,7 @@ $(DESIGN_DIR)/3_scan.odb: $(STAMP_DIR)/scan.stamp
 # ------------------------------------------------------------------
 
 cts_tree_INPUTS   := $(BACKEND_SETUP) flow/cts.tcl flow/scan_order.tcl $(BACKEND_SDC) $(DESIGN_DIR)/3_scan.odb
-cts_tree_SETTINGS := $(BACKEND_THREADS)
+cts_tree_SETTINGS := $(BACKEND_THREADS) | $(CORE_PERIOD_PS)
 $(eval $(call stage,cts_tree))
 
 $(DESIGN_DIR)/4_1_cts.odb: $(STAMP_DIR)/cts_tree.stamp
@@ -50,7 +50,7 @@ $(DESIGN_DIR)/4_1_cts.odb: $(STAMP_DIR)/cts_tree.stamp
 	@grep '^cts:' $(LOG_DIR)/4_1_cts.log
 
 cts_INPUTS   := $(BACKEND_SETUP) flow/cts.tcl $(BACKEND_SDC) $(DESIGN_DIR)/4_1_cts.odb
-cts_SETTINGS := $(BACKEND_THREADS)
+cts_SETTINGS := $(BACKEND_THREADS) | $(CORE_PERIOD_PS)
 $(eval $(call stage,cts))
 
 $(DESIGN_DIR)/4_2_cts.odb: $(STAMP_DIR)/cts.stamp
@@ -58,7 +58,7 @@ $(DESIGN_DIR)/4_2_cts.odb: $(STAMP_DIR)/cts.stamp
 	@grep '^cts:' $(LOG_DIR)/4_2_cts.log
 
 cts_shift_INPUTS   := $(BACKEND_SETUP) flow/cts.tcl $(BACKEND_SDC) $(DESIGN_DIR)/4_2_cts.odb
-cts_shift_SETTINGS := $(BACKEND_THREADS)
+cts_shift_SETTINGS := $(BACKEND_THREADS) | $(CORE_PERIOD_PS)
 $(eval $(call stage,cts_shift))
 
 cts: $(DESIGN_DIR)/4_cts.odb
@@ -72,7 +72,7 @@ $(DESIGN_DIR)/4_cts.odb: $(STAMP_DIR)/cts_shift.stamp
 # ------------------------------------------------------------------
 
 grt_INPUTS   := $(BACKEND_SETUP) flow/route.tcl $(BACKEND_SDC) $(DESIGN_DIR)/4_cts.odb
-grt_SETTINGS := $(BACKEND_THREADS)
+grt_SETTINGS := $(BACKEND_THREADS) | $(CORE_PERIOD_PS)
 $(eval $(call stage,grt))
 
 global-route: $(DESIGN_DIR)/5_grt.odb
@@ -91,7 +91,7 @@ $(DESIGN_DIR)/5_grt.odb: $(STAMP_DIR)/grt.stamp
 # Decap carries M1 shapes, so it goes in before detailed routing. The
 # guides of global routing stay in the database.
 decap_INPUTS   := $(BACKEND_SETUP) flow/decap.tcl $(DESIGN_DIR)/5_grt.odb
-decap_SETTINGS := $(BACKEND_THREADS)
+decap_SETTINGS := $(BACKEND_THREADS) | $(CORE_PERIOD_PS)
 $(eval $(call stage,decap))
 
 decap: $(DESIGN_DIR)/5_decap.odb
@@ -101,7 +101,7 @@ $(DESIGN_DIR)/5_decap.odb: $(STAMP_DIR)/decap.stamp
 	@grep '^decap:' $(LOG_DIR)/5_decap.log
 
 route_INPUTS   := $(BACKEND_SETUP) flow/route.tcl $(BACKEND_SDC) $(DESIGN_DIR)/5_decap.odb
-route_SETTINGS := $(BACKEND_THREADS)
+route_SETTINGS := $(BACKEND_THREADS) | $(CORE_PERIOD_PS)
 $(eval $(call stage,route))
 
 route: $(DESIGN_DIR)/5_route.odb
@@ -114,7 +114,7 @@ $(DESIGN_DIR)/5_route.odb: $(STAMP_DIR)/route.stamp
 # ------------------------------------------------------------------
 
 eco_INPUTS   := $(BACKEND_SETUP) flow/eco.tcl $(BACKEND_SDC) $(DESIGN_DIR)/5_route.odb
-eco_SETTINGS := $(BACKEND_THREADS)
+eco_SETTINGS := $(BACKEND_THREADS) | $(CORE_PERIOD_PS)
 $(eval $(call stage,eco))
 
 repair: $(DESIGN_DIR)/5_eco.odb
@@ -136,7 +136,7 @@ corridor-rc: $(DESIGN_DIR)/6_final.def
 # ------------------------------------------------------------------
 
 finish_INPUTS   := $(BACKEND_SETUP) flow/finish.tcl flow/stream_gds.py $(DESIGN_DIR)/5_eco.odb
-finish_SETTINGS := $(BACKEND_THREADS) | $(PYTHON_EXE)
+finish_SETTINGS := $(BACKEND_THREADS) | $(CORE_PERIOD_PS) | $(PYTHON_EXE)
 $(eval $(call stage,finish))
 
 finish: $(DESIGN_DIR)/6_final.gds

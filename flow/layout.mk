@@ -27,7 +27,7 @@ endef
 # ------------------------------------------------------------------
 
 floorplan_INPUTS   := $(LAYOUT_SETUP) flow/floorplan.tcl flow/scan_swap.tcl $(DESIGN_DIR)/1_synth.v
-floorplan_SETTINGS := $(LAYOUT_THREADS)
+floorplan_SETTINGS := $(LAYOUT_THREADS) | $(CORE_PERIOD_PS)
 $(eval $(call stage,floorplan))
 
 floorplan: $(DESIGN_DIR)/2_floorplan.odb
@@ -40,7 +40,7 @@ $(DESIGN_DIR)/2_floorplan.odb: $(STAMP_DIR)/floorplan.stamp
 # ------------------------------------------------------------------
 
 pdn_INPUTS   := $(LAYOUT_SETUP) flow/pdn.tcl $(DESIGN_DIR)/2_floorplan.odb
-pdn_SETTINGS := $(LAYOUT_THREADS)
+pdn_SETTINGS := $(LAYOUT_THREADS) | $(CORE_PERIOD_PS)
 $(eval $(call stage,pdn))
 
 pdn: $(DESIGN_DIR)/2_pdn.odb
@@ -53,7 +53,7 @@ $(DESIGN_DIR)/2_pdn.odb: $(STAMP_DIR)/pdn.stamp
 # ------------------------------------------------------------------
 
 place_global_INPUTS   := $(LAYOUT_SETUP) flow/place.tcl $(SDC_FILE) $(DESIGN_DIR)/2_pdn.odb
-place_global_SETTINGS := $(LAYOUT_THREADS)
+place_global_SETTINGS := $(LAYOUT_THREADS) | $(CORE_PERIOD_PS)
 $(eval $(call stage,place_global))
 
 place-global: $(DESIGN_DIR)/3_1_place_gp.odb
@@ -62,7 +62,7 @@ $(DESIGN_DIR)/3_1_place_gp.odb: $(STAMP_DIR)/place_global.stamp
 	$(call openroad_stage,flow/place.tcl,3_1_place_gp,PLACE_STEP=global SDC_FILE=$(SDC_FILE))
 
 spares_INPUTS   := $(LAYOUT_SETUP) flow/spares.tcl flow/spare_plan.tcl $(DESIGN_DIR)/3_1_place_gp.odb
-spares_SETTINGS := $(LAYOUT_THREADS)
+spares_SETTINGS := $(LAYOUT_THREADS) | $(CORE_PERIOD_PS)
 $(eval $(call stage,spares))
 
 spares: $(DESIGN_DIR)/3_2_spares.odb
@@ -72,7 +72,7 @@ $(DESIGN_DIR)/3_2_spares.odb: $(STAMP_DIR)/spares.stamp
 	@grep '^spares:' $(LOG_DIR)/3_2_spares.log
 
 place_INPUTS   := $(LAYOUT_SETUP) flow/place.tcl $(SDC_FILE) $(DESIGN_DIR)/3_2_spares.odb
-place_SETTINGS := $(LAYOUT_THREADS)
+place_SETTINGS := $(LAYOUT_THREADS) | $(CORE_PERIOD_PS)
 $(eval $(call stage,place))
 
 place: $(DESIGN_DIR)/3_place.odb
