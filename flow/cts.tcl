@@ -442,8 +442,14 @@ set port_offsets [dict create early -50 late 50]
 set input_flops  [dict create]
 set output_flops [dict create]
 set static_inputs {core_clk fabric_clk core_rst_n fabric_rst_n scan_en test_mode}
+
+# rate_ready reaches only the beat buffer's pointers, its count and the
+# output register's gate. An early leaf there would take its offset from
+# the one cycle that the ready path has, so those flops stay at the mean
+# and take hold buffers instead.
+set mean_capture_inputs {rate_ready}
 foreach port [all_inputs] {
-    if {[get_name $port] in $static_inputs} {
+    if {[get_name $port] in [concat $static_inputs $mean_capture_inputs]} {
         continue
     }
     foreach pin [get_fanout -from $port -endpoints_only -flat] {
