@@ -124,7 +124,7 @@ Bits        Field    Meaning
 Bits        Field    Meaning
 ==========  =======  ========================================================
 [31:30]     op       0 join, 1 leave, 2 and 3 reserved (rejected)
-[29:21]     record   Record to join, or for a leave in revision 1.3 the record to leave, 0 to 511
+[29:21]     record   Record to join or to leave, 0 to 511
 [20:17]     weight   Member weight 1 to 15 (join only), 0 rejects a join
 [16:11]              Ignored
 [10:0]      qp       QP number
@@ -134,28 +134,30 @@ A join is rejected when the QP is already a member of any record, when the weigh
 when the record has eight members. Every rejected command is counted in
 ``rejected_commands`` (section 6.5) and changes nothing else.
 
-The leave rule differs between the two revisions of the block in the table below. The
-revision 1.3 rule lets software refuse a stale or mistargeted leave rather than apply it to
-another record. In both revisions the rule is checked against the QP-map word that the
-command reads, so a leave is accepted or rejected at the same point of the command and an
-accepted leave keeps its timing.
-
-==================  ===========================================================================
-Revision            A leave is rejected when
-==================  ===========================================================================
-Base (1.0 to 1.2)   the QP is a member of no record. An accepted leave removes the QP from the
-                    record that the QP map names, whatever the record field holds.
-1.3 (ECO)           the QP is a member of no record, or the record field differs from the
-                    record that the QP map names for the QP in any of its nine bits.
-==================  ===========================================================================
+A leave is rejected when the QP is a member of no record, or when the record field differs
+from the record that the QP map names for the QP in any of its nine bits. Software can so
+refuse a stale or mistargeted leave rather than apply it to another record. The rule is
+checked against the QP-map word that the command reads, so a leave is accepted or rejected
+at the same point of the command and an accepted leave keeps its timing.
 
 The check compares the record alone. A repeated leave that names the record of a later
 join of the same QP is therefore accepted and removes that membership. Software learns the
 outcome of a command from the QP-map entry of its QP and from the counter word once the
 command has run. The block has no status of a single command.
 
-Joins, QP-map reads, the rate engine and the ports are the same in both revisions. The
-integration notes, section 10, say how software tells the revisions apart.
+Earlier releases apply the leave rules in the table below. Joins, QP-map reads, the rate
+engine and the ports are the same in all of them. The ``REVISION`` register (section 5.2)
+tells revision B and later apart, and the integration notes, section 10, say how software
+tells the earlier releases apart.
+
+==================  ===========================================================================
+Release             A leave is rejected when
+==================  ===========================================================================
+1.0 to 1.2          the QP is a member of no record. An accepted leave removes the QP from the
+                    record that the QP map names, whatever the record field holds.
+1.3 (metal ECO)     as in revision B.
+1.4 (revision B)    as stated above.
+==================  ===========================================================================
 
 3.3 Rate beat
 -------------
@@ -241,6 +243,7 @@ Address   Name             Access  Fields                                       
 ========  ===============  ======  =================================================  ==========
 0x000     ID               RO      [31:0] block identifier                            0x43435231
 0x004     STATUS           RO/W1C  see section 5.3                                    see 5.3
+0x008     REVISION         RO      [7:4] layout revision, [3:0] metal revision        0x000000B0
 0x010     LINE_RATE        RW      [23:0] line rate, also the first rate of a record  0x7A1200
 0x014     MIN_RATE         RW      [23:0] lowest current rate                         0x0003E8
 0x018     RATE_AI          RW      [23:0] additive increase step                      0x000190
@@ -258,6 +261,13 @@ Address   Name             Access  Fields                                       
 ========  ===============  ======  =================================================  ==========
 
 Bits not named read 0. A period of 0 disables its timer. A ``TICK_DIVIDER`` of 0 acts as 1.
+
+``REVISION`` names the layout that the die carries. Revision B, the first layout with the
+register, reads 0x000000B0 from every reset, and the value depends on no clock or reset. A
+revision made in the metal layers alone changes the metal field, or any bit of the register,
+as the integration notes, section 11, describe. A write to ``REVISION`` is ignored with an
+OKAY response. Releases 1.0 to 1.3 have no such register, and a transfer to 0x008 gets
+there the two-cycle ERROR response of an address outside the map.
 
 5.3 STATUS
 ----------
