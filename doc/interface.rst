@@ -147,7 +147,7 @@ command has run. The block has no status of a single command.
 
 Earlier releases apply the leave rules in the table below. Joins, QP-map reads, the rate
 engine and the ports are the same in all of them. The ``REVISION`` register (section 5.2)
-tells revision B and later apart, and the integration notes, section 10, say how software
+tells revision B and later apart, and the integration notes, section 11, say how software
 tells the earlier releases apart.
 
 ==================  ===========================================================================
@@ -265,7 +265,7 @@ Bits not named read 0. A period of 0 disables its timer. A ``TICK_DIVIDER`` of 0
 ``REVISION`` names the layout that the die carries. Revision B, the first layout with the
 register, reads 0x000000B0 from every reset, and the value depends on no clock or reset. A
 revision made in the metal layers alone changes the metal field, or any bit of the register,
-as the integration notes, section 11, describe. A write to ``REVISION`` is ignored with an
+as the integration notes, section 10, describe. A write to ``REVISION`` is ignored with an
 OKAY response. Releases 1.0 to 1.3 have no such register, and a transfer to 0x008 gets
 there the two-cycle ERROR response of an address outside the map.
 
