@@ -78,6 +78,8 @@ $(eval $(call stage,place))
 place: $(DESIGN_DIR)/3_place.odb
 
 $(DESIGN_DIR)/3_place.odb: $(STAMP_DIR)/place.stamp
+	$(call openroad_stage,flow/place.tcl,3_2_shift,PLACE_STEP=shift SDC_FILE=$(SDC_FILE))
+	@grep '^place: shift' $(LOG_DIR)/3_2_shift.log
 	$(call openroad_stage,flow/place.tcl,3_place,PLACE_STEP=detail SDC_FILE=$(SDC_FILE))
 	@cat $(REPORT_DIR)/3_place_summary.txt
 

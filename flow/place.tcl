@@ -5,10 +5,14 @@
 source flow/openroad_setup.tcl
 source flow/stage_procs.tcl
 
-# Step global writes 3_1_place_gp. Step detail continues to 3_place from
-# 3_2_spares, which adds the spare islands to it.
+# Step global writes 3_1_place_gp. Step shift repairs the shift-mode reset
+# paths on 3_2_spares, which adds the spare islands, and step detail
+# continues from there to 3_place.
 set step $::env(PLACE_STEP)
-load_design $::env(RESULTS_DIR)/[dict get {global 2_pdn.odb detail 3_2_spares.odb} $step]
+load_design $::env(RESULTS_DIR)/[dict get {global 2_pdn.odb shift 3_2_spares.odb detail 3_2_shift.odb} $step]
+if {$step eq "shift"} {
+    set ::SIGNOFF_MODE shift
+}
 
 set block [ord::get_db_block]
 
@@ -27,7 +31,7 @@ if {[regexp {\[WARNING STA-} $sdc_messages]} {
 
 # The chains are stitched after placement, so the scan inputs are still
 # tied here and the count is printed only.
-check_endpoints place func 0
+check_endpoints place [expr {$step eq "shift" ? "shift" : "func"}] 0
 
 # Unconstrained endpoints, unclocked registers, open loops. Missing port
 # delays are left out: the reset inputs are bounded by set_max_delay alone.
@@ -255,6 +259,27 @@ if {$step eq "global"} {
     }
 
     write_db $::env(RESULTS_DIR)/3_1_place_gp.odb
+    exit
+}
+
+# ------------------------------------------------------------------
+# Shift-mode reset paths
+# ------------------------------------------------------------------
+
+# In shift mode test_mode takes each reset around its synchronizer, and the
+# reset keeps its bound of one core period. In func mode the bypass gates
+# hold a constant, so the functional repair sees neither their load nor
+# their slew. At 1,111 ps one such NAND2 drove 42.8 fF with a 734 ps slew
+# and left 65 endpoints at -97 ps (run trial-1111-1).
+if {$step eq "shift"} {
+    estimate_parasitics -placement
+    timing_summary "place: shift mode, before repair"
+    set cells_start [llength [$block getInsts]]
+    repair_design
+    repair_timing -setup -setup_margin 0 -repair_tns 100
+    puts "place: shift-mode repair added [expr {[llength [$block getInsts]] - $cells_start}] cells"
+    timing_summary "place: shift mode, after repair"
+    write_db $::env(RESULTS_DIR)/3_2_shift.odb
     exit
 }
 
