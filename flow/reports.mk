@@ -2,7 +2,7 @@
 # reports.mk    Reports on the built databases
 # ------------------------------------------------------------------
 
-.PHONY: hold-report
+.PHONY: hold-report path-classes test-path-classes
 
 # ------------------------------------------------------------------
 # Hold buffers
@@ -70,3 +70,45 @@ hold-loss:
 	    $(OPENROAD) -threads 1 -no_init -no_splash -exit scripts/hold_loss.tcl > $(HOLD_LOSS_DIR)/report.log 2>&1 || \
 	    { tail -20 $(HOLD_LOSS_DIR)/report.log; exit 1; }
 	@cat $(HOLD_LOSS_DIR)/hold_loss.txt
+
+# ------------------------------------------------------------------
+# Setup slack by path class
+# ------------------------------------------------------------------
+
+# Worst placed setup slack and negative endpoints of each path class, one
+# session a mode. A trial of a faster grade sets CORE_PERIOD_PS as its
+# build did, and may point PATH_CLASS_ODB at that build.
+PATH_CLASS_ODB        ?= $(DESIGN_DIR)/3_place.odb
+PATH_CLASS_MODES      ?= func shift
+PATH_CLASS_REPORT     ?= $(REPORT_DIR)/path_classes
+PATH_CLASS_LOOP_UNITS ?= u_engine u_stats
+PATH_CLASS_SPLITTER   ?= u_splitter
+PATH_CLASS_RUN         = PATH_CLASS_ODB=$(PATH_CLASS_ODB) PATH_CLASS_LOOP_UNITS="$(PATH_CLASS_LOOP_UNITS)" \
+                         $(OPENROAD) -threads $(NUM_THREADS) -no_init -no_splash -exit scripts/path_classes.tcl
+
+path-classes: $(PATH_CLASS_ODB)
+	@mkdir -p $(LOG_DIR) $(dir $(PATH_CLASS_REPORT))
+	@for mode in $(PATH_CLASS_MODES); do \
+	    SIGNOFF_MODE=$$mode SDC_FILE=constraints/$(DESIGN).sdc PATH_CLASS_REPORT=$(PATH_CLASS_REPORT) \
+	    PATH_CLASS_SPLITTER=$(PATH_CLASS_SPLITTER) $(PATH_CLASS_RUN) > $(LOG_DIR)/path_classes_$$mode.log 2>&1 || \
+	        { grep -v 'STA-1212\|STA-1111\|STA-1140' $(LOG_DIR)/path_classes_$$mode.log | tail -20; exit 1; }; \
+	    grep '^path_classes:\|^class ' $(LOG_DIR)/path_classes_$$mode.log; done
+
+# The report must stop on a splitter name that matches nothing and on an
+# SDC that names a port that does not exist
+PATH_CLASS_PLANTED := $(DESIGN_DIR)/tests/path_classes
+
+test-path-classes: $(PATH_CLASS_ODB)
+	@mkdir -p $(PATH_CLASS_PLANTED) $(LOG_DIR)
+	@cat constraints/$(DESIGN).sdc tests/cases/path_classes/unmatched_port.sdc > $(PATH_CLASS_PLANTED)/unmatched_port.sdc
+	@if SIGNOFF_MODE=func SDC_FILE=constraints/$(DESIGN).sdc PATH_CLASS_REPORT=$(PATH_CLASS_PLANTED)/no_splitter \
+	        PATH_CLASS_SPLITTER=u_no_splitter $(PATH_CLASS_RUN) > $(LOG_DIR)/test_path_classes_splitter.log 2>&1; then \
+	    echo "test-path-classes: FAIL, a splitter that matches nothing passed"; exit 1; fi
+	@grep -q "no endpoint in class splitter" $(LOG_DIR)/test_path_classes_splitter.log || \
+	    { tail -5 $(LOG_DIR)/test_path_classes_splitter.log; echo "test-path-classes: FAIL, the empty splitter class was not named"; exit 1; }
+	@if SIGNOFF_MODE=func SDC_FILE=$(PATH_CLASS_PLANTED)/unmatched_port.sdc PATH_CLASS_REPORT=$(PATH_CLASS_PLANTED)/unmatched_port \
+	        PATH_CLASS_SPLITTER=$(PATH_CLASS_SPLITTER) $(PATH_CLASS_RUN) > $(LOG_DIR)/test_path_classes_sdc.log 2>&1; then \
+	    echo "test-path-classes: FAIL, an SDC with a warning passed"; exit 1; fi
+	@grep -q "the SDC raised warnings" $(LOG_DIR)/test_path_classes_sdc.log || \
+	    { tail -5 $(LOG_DIR)/test_path_classes_sdc.log; echo "test-path-classes: FAIL, the SDC warning was not named"; exit 1; }
+	@echo "test-path-classes: PASS, the empty splitter class and the SDC warning stopped the report"
