@@ -258,10 +258,32 @@ proc key_stages {path_end} {
     return [format "launch %.1f ps, %d cells, slowest %s" $launch $cells [join $slowest {, }]]
 }
 
-# Worst path per endpoint and class: slack, start pin, start object
+# Logic cells of a path, registers and macros aside
+proc logic_cells {path_end} {
+    set names {}
+    foreach point [get_property $path_end points] {
+        set pin [get_property $point pin]
+        if {[$pin is_driver] && ![$pin is_top_level_port]} {
+            set name [get_full_name [$pin instance]]
+            if {![dict exists $::register_names $name]} {
+                lappend names $name
+            }
+        }
+    }
+    return $names
+}
+
+set register_names [dict create]
+foreach cell [all_registers -cells] {
+    dict set register_names [get_full_name $cell] 1
+}
+
+# Worst path per endpoint and class: slack, start pin, start object. The
+# logic cells of each negative endpoint's worst path are kept by class.
 foreach class $class_names {
-    set ends_of($class)  [dict create]
-    set worst_of($class) {}
+    set ends_of($class)     [dict create]
+    set worst_of($class)    {}
+    set negative_of($class) [dict create]
 }
 
 foreach {start objects} $starts {
@@ -279,6 +301,11 @@ foreach {start objects} $starts {
             continue
         }
         dict set ends_of($class) $end_name $slack
+        if {$slack < 0} {
+            dict set negative_of($class) $end_name [logic_cells $path_end]
+        } else {
+            dict unset negative_of($class) $end_name
+        }
         if {![llength $worst_of($class)] || $slack < [lindex $worst_of($class) 0]} {
             set start_pin [get_property $path_end startpoint]
             set source    [expr {[$start_pin is_top_level_port] ? [get_full_name $start_pin] \
@@ -298,6 +325,57 @@ foreach class $class_names {
     set classed [dict merge $classed $ends_of($class)]
 }
 set unclassed [dict keys [dict filter $timed script {name value} {expr {![dict exists $classed $name]}}]]
+
+# ------------------------------------------------------------------
+# Threshold bound
+# ------------------------------------------------------------------
+
+# Fastest approved threshold of a cell, or none when it has it already.
+# The restricted libraries hold approved cells only, so an SLVT flop or
+# clock gate falls back to LVT.
+proc fastest_twin {cell_name} {
+    set base [regsub {_ASAP7_75t_(R|L|SL)$} $cell_name ""]
+    foreach suffix {SL L} {
+        set twin ${base}_ASAP7_75t_$suffix
+        if {$twin eq $cell_name} {
+            return {}
+        }
+        set found [get_lib_cells -quiet */$twin]
+        if {[llength $found]} {
+            return [lindex $found 0]
+        }
+    }
+    return {}
+}
+
+# Slack of a path with every standard cell on it, launch and capture
+# included, at its fastest approved threshold; the cells are put back
+# after. Sizes and buffers stay, so repair can do more than this.
+proc threshold_bound {from to} {
+    set path_end [lindex [find_timing_paths -path_delay max -corner SS -from $from -to $to] 0]
+    set names [dict create]
+    foreach point [get_property $path_end points] {
+        set inst [[get_property $point pin] instance]
+        if {![[get_property $point pin] is_top_level_port]} {
+            dict set names [get_full_name $inst] 1
+        }
+    }
+    set swapped {}
+    foreach name [dict keys $names] {
+        set cell [get_cells $name]
+        set own  [get_property $cell ref_name]
+        set twin [fastest_twin $own]
+        if {[llength $twin]} {
+            lappend swapped [list $cell [lindex [get_lib_cells */$own] 0]]
+            replace_cell $cell $twin
+        }
+    }
+    set slack [get_property [lindex [find_timing_paths -path_delay max -corner SS -from $from -to $to] 0] slack]
+    foreach entry $swapped {
+        replace_cell {*}$entry
+    }
+    return [list $slack [llength $swapped] [dict size $names]]
+}
 
 # ------------------------------------------------------------------
 # Report
@@ -338,11 +416,23 @@ foreach class $class_names {
              $class $slack $below $start_name $end_name]
     say [format "  %s: %d endpoints timed; %s" $class $count $stages]
 
+    set negative_cells [dict create]
+    dict for {name cells} $negative_of($class) {
+        foreach cell $cells {
+            dict set negative_cells $cell 1
+        }
+    }
+    set from [expr {[llength [get_ports -quiet $source]] ? [get_ports $source] : [get_cells $source]}]
+    set to   [expr {[llength [get_ports -quiet $end_name]] ? [get_ports $end_name] : [get_pins $end_name]}]
+    if {$slack < 0} {
+        lassign [threshold_bound $from $to] bound swaps cells
+        say [format "  %s: %d logic cells on negative paths; worst path at the fastest approved thresholds %.1f ps (%d of %d cells changed)" \
+                 $class [dict size $negative_cells] $bound $swaps $cells]
+    }
+
     set channel [open $paths a]
     puts $channel "Class $class, worst of $count endpoints"
     close $channel
-    set from [expr {[llength [get_ports -quiet $source]] ? [get_ports $source] : [get_cells $source]}]
-    set to   [expr {[llength [get_ports -quiet $end_name]] ? [get_ports $end_name] : [get_pins $end_name]}]
     report_checks -path_delay max -corner SS -from $from -to $to -fields {slew capacitance fanout} -digits 1 >> $paths
 }
 
