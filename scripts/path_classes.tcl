@@ -315,6 +315,17 @@ foreach {start objects} $starts {
     }
 }
 
+# Threshold mix
+set standard_cells 0
+set slvt_cells     0
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] eq "CORE"} {
+        incr standard_cells
+        incr slvt_cells [string match *_ASAP7_75t_SL [$master getName]]
+    }
+}
+
 # Every timed endpoint must fall in a class
 set timed [dict create]
 foreach path_end [find_timing_paths -path_delay max -corner SS -group_path_count 10000000 -endpoint_path_count 1] {
@@ -351,6 +362,8 @@ proc fastest_twin {cell_name} {
 # Slack of a path with every standard cell on it, launch and capture
 # included, at its fastest approved threshold; the cells are put back
 # after. Sizes and buffers stay, so repair can do more than this.
+# A swap drops the estimated parasitics of the cell's nets, so they are
+# estimated again after the swaps and after the cells are put back.
 proc threshold_bound {from to} {
     set path_end [lindex [find_timing_paths -path_delay max -corner SS -from $from -to $to] 0]
     set names [dict create]
@@ -370,10 +383,12 @@ proc threshold_bound {from to} {
             replace_cell $cell $twin
         }
     }
+    estimate_parasitics -placement
     set slack [get_property [lindex [find_timing_paths -path_delay max -corner SS -from $from -to $to] 0] slack]
     foreach entry $swapped {
         replace_cell {*}$entry
     }
+    estimate_parasitics -placement
     return [list $slack [llength $swapped] [dict size $names]]
 }
 
@@ -396,6 +411,7 @@ say "path_classes: precedence [join $class_names {, }]"
 say [format "path_classes: record loop of %d macros and %d registers in %s" \
          [llength $loop_macro_cells] [dict size $loop_names] [join $loop_units {, }]]
 say [format "path_classes: %d endpoints timed, %d in no class" [dict size $timed] [llength $unclassed]]
+say [format "path_classes: %d standard cells, %d SLVT" $standard_cells $slvt_cells]
 
 set empty {}
 foreach class $class_names {
@@ -424,16 +440,20 @@ foreach class $class_names {
     }
     set from [expr {[llength [get_ports -quiet $source]] ? [get_ports $source] : [get_cells $source]}]
     set to   [expr {[llength [get_ports -quiet $end_name]] ? [get_ports $end_name] : [get_pins $end_name]}]
-    if {$slack < 0} {
-        lassign [threshold_bound $from $to] bound swaps cells
-        say [format "  %s: %d logic cells on negative paths; worst path at the fastest approved thresholds %.1f ps (%d of %d cells changed)" \
-                 $class [dict size $negative_cells] $bound $swaps $cells]
-    }
 
+    # The path report must repeat the worst path
+    set again [get_property [lindex [find_timing_paths -path_delay max -corner SS -from $from -to $to] 0] slack]
+    if {abs($again - $slack) > 0.05} {
+        error [format "path_classes: the worst path of class %s reads %.1f ps again, not %.1f ps" $class $again $slack]
+    }
     set channel [open $paths a]
     puts $channel "Class $class, worst of $count endpoints"
     close $channel
     report_checks -path_delay max -corner SS -from $from -to $to -fields {slew capacitance fanout} -digits 1 >> $paths
+
+    lassign [threshold_bound $from $to] bound swaps cells
+    say [format "  %s: %d logic cells on negative paths; worst path at the fastest approved thresholds %.1f ps (%d of %d cells changed)" \
+             $class [dict size $negative_cells] $bound $swaps $cells]
 }
 
 puts $summary "\nRecord loop registers by group"
