@@ -276,6 +276,7 @@ builds of the same commit give the same databases.
 | `make signoff` | Everything from a clean checkout to GDS, the whole `signoff run` and the project's own checks, for the base and then for the ECO revision; `SIGNOFF_RECORD=--record` renews `runs/signoff.csv` |
 | `make eco`, `make eco-signoff` | The ECO revision from the base database: patched sources, resynthesis, the ECO script, its timing of the new paths and views; then its `signoff run` and own checks |
 | `make hold-report`, `make hold-loss` | The hold buffers by stage and class, and the hold slack lost after global route against sign-off (run with `make signoff`) |
+| `make path-classes`, `make test-path-classes` | Worst placed setup slack and negative endpoints at SS by path class (reset bound, `rate_ready`, ports, record loop, splitter, macros, registers) in both modes; `PATH_CLASS_ODB` and `CORE_PERIOD_PS` point it at a trial build (`runs/trial-1111-1.rst`). The test shows the report stopping on an empty class and on an SDC warning |
 | `make spare-report` | The spare islands by place and cell type, the spares used and left, and the largest distance from a placed logic cell to an island with spares left (run with `make signoff`) |
 
 ## Documents
