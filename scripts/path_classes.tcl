@@ -4,7 +4,8 @@
 
 # One mode a session (SIGNOFF_MODE), at SS with placement parasitics and
 # ideal clocks, as the placement stage reports. Exits non-zero when the
-# SDC raises a warning or a class matches no endpoint.
+# SDC raises a warning, a class matches no endpoint, an endpoint falls in
+# no class or a path report does not repeat its class's worst slack.
 
 source flow/openroad_setup.tcl
 
