@@ -23,6 +23,22 @@ hold-report: $(HOLD_ODB) $(foreach entry,$(HOLD_STAGES),$(lastword $(subst :, ,$
 	@cat $(HOLD_REPORT)
 
 # ------------------------------------------------------------------
+# Crossings of column C
+# ------------------------------------------------------------------
+
+# Nets with pins on both sides of column C, by the gap, macro or end
+# where their guides cross it, and the reset nets among them
+CROSSING_ODB ?= $(DESIGN_DIR)/5_grt.odb
+
+.PHONY: crossing-report
+crossing-report: $(CROSSING_ODB)
+	@mkdir -p $(LOG_DIR) $(REPORT_DIR)
+	@CROSSING_ODB=$< CROSSING_REPORT=$(REPORT_DIR)/crossing_$(basename $(notdir $<)).txt \
+	    $(OPENROAD) -threads 1 -no_init -no_splash -exit scripts/crossing_report.tcl > $(LOG_DIR)/crossing_report.log 2>&1 || \
+	    { grep -v 'STA-1212\|STA-1111\|STA-1140' $(LOG_DIR)/crossing_report.log | tail -20; exit 1; }
+	@cat $(REPORT_DIR)/crossing_$(basename $(notdir $<)).txt
+
+# ------------------------------------------------------------------
 # Pass-through corridor
 # ------------------------------------------------------------------
 
