@@ -114,6 +114,131 @@ set_global_routing_layer_adjustment M3-M7 0.25
 if {$step eq "global"} {
 
 # ------------------------------------------------------------------
+# Corridor nets out of global routing
+# ------------------------------------------------------------------
+
+# The corridor nets get straight guides of their own at the end of this
+# step. Routed with the rest, their global routes took about half of the
+# wiring in the gap between records 1 and QP map 1 and sent a third of
+# the nets across column C the long way (run trace-1). They are special
+# nets from the first global_route to their guides, which keeps them out
+# of every full and incremental route. The incremental router marks the
+# nets of every moved or resized cell dirty unless they are special, and
+# it holds no entry for a net that the full route left out.
+set m6 [[ord::get_db_tech] findLayer M6]
+set m6_tracks [[$block findTrackGrid $m6] getGridY]
+set m6_half_width [expr {[$m6 getWidth] / 2}]
+
+# Each corridor net reserves one M6 track along its trunk, from its
+# westmost to its eastmost pin, as a routing obstruction. The track is
+# the free one nearest its driver.
+proc reserve_corridor_tracks {} {
+    set block [ord::get_db_block]
+    set taken [dict create]
+    set obstructions {}
+    foreach net $::held_nets {
+        set xs {}
+        foreach iterm [$net getITerms] {
+            lassign [$iterm getAvgXY] found x y
+            lappend xs $x
+            if {[$iterm isOutputSignal]} {
+                set driver_y $y
+            }
+        }
+        set west [tcl::mathfunc::min {*}$xs]
+        set east [tcl::mathfunc::max {*}$xs]
+        set nearest [lsearch -sorted -integer -bisect $::m6_tracks $driver_y]
+        set candidates {}
+        for {set step -3} {$step <= 4} {incr step} {
+            set index [expr {$nearest + $step}]
+            if {$index >= 0 && $index < [llength $::m6_tracks]} {
+                lappend candidates [lindex $::m6_tracks $index]
+            }
+        }
+        set candidates [lsort -command [list apply {{target a b} {
+            expr {abs($a - $target) - abs($b - $target)}}} $driver_y] $candidates]
+        foreach track $candidates {
+            set free 1
+            if {[dict exists $taken $track]} {
+                foreach span [dict get $taken $track] {
+                    lassign $span low high
+                    if {$west < $high && $east > $low} {
+                        set free 0
+                    }
+                }
+            }
+            if {$free} {
+                break
+            }
+        }
+        if {!$free} {
+            error "route: no free M6 track near the driver of [$net getName]"
+        }
+        dict lappend taken $track [list $west $east]
+        lappend obstructions [odb::dbObstruction_create $block $::m6 \
+            $west [expr {$track - $::m6_half_width}] $east [expr {$track + $::m6_half_width}]]
+    }
+    return $obstructions
+}
+
+# estimate_parasitics -global_routing leaves a net without a global route
+# unannotated, so a repair would read a corridor net as a wire of no
+# length. Each one is estimated from placement instead, with M6's wire
+# resistance and capacitance, which is what its straight guides hold. The
+# signal wire values are restored for the repairs.
+proc estimate_corridor_parasitics {} {
+    set scene       [lindex [sta::scenes] 0]
+    set resistance  [sta::resistance_sta_ui [expr {[est::wire_signal_resistance $scene] * [sta::distance_ui_sta 1.0]}]]
+    set capacitance [sta::capacitance_sta_ui [expr {[est::wire_signal_capacitance $scene] * [sta::distance_ui_sta 1.0]}]]
+    set_wire_rc -signal -layer M6
+    foreach net $::held_nets {
+        $net clearSpecial
+        est::estimate_parasitic_net [sta::find_net [$net getName]]
+        $net setSpecial
+    }
+    set_wire_rc -signal -resistance $resistance -capacitance $capacitance
+    sta::delays_invalid
+}
+
+set stage_cells_before   [llength [$block getInsts]]
+set obstructions_before  [llength [$block getObstructions]]
+set corridor_obstructions [reserve_corridor_tracks]
+foreach net $::held_nets {
+    $net setSpecial
+}
+
+# Share of M6 reserved across column C, on the middle line of records 1
+set records [[$block findInst u_engine.u_record_bank1.u_macro] getBBox]
+set middle  [expr {([$records xMin] + [$records xMax]) / 2}]
+set across  0
+foreach obstruction $corridor_obstructions {
+    set box [$obstruction getBBox]
+    if {[$box xMin] < $middle && [$box xMax] > $middle} {
+        incr across
+    }
+}
+set core [$block getCoreArea]
+set column_tracks [llength [lmap track $m6_tracks {
+    if {$track < [$core yMin] || $track > [$core yMax]} continue
+    set track
+}]]
+puts [format "route: %d corridor nets out of global routing, %d reserved M6 tracks across column C of %d (%.1f%%)" \
+          [llength $corridor_obstructions] $across $column_tracks [expr {100.0 * $across / $column_tracks}]]
+
+# No net crosses column C under its southmost macro. The strip between
+# that macro and the die's edge holds no rows, and in the first trial of
+# run grt-10 the router took 14 nets across it, round the column's end.
+# A region adjustment there changed no route in the second trial, since
+# it leaves a region's first and last rows of tiles at full capacity and
+# the strip is two rows high. Obstructions block it instead, and they are
+# freed with the corridor's tracks.
+set statistics [[$block findInst u_stats.u_bank1.u_macro] getBBox]
+set strip_obstructions [lmap name {M2 M4 M6} {
+    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $name] \
+        [$statistics xMin] [[$block getDieArea] yMin] [$statistics xMax] [$statistics yMin]
+}]
+
+# ------------------------------------------------------------------
 # Global routing
 # ------------------------------------------------------------------
 
@@ -123,6 +248,7 @@ global_route -congestion_iterations 50 -critical_nets_percentage 10 -verbose \
     -congestion_report_file $reports/5_grt_congestion.rpt
 
 estimate_parasitics -global_routing
+estimate_corridor_parasitics
 timing_summary "route: global route, before repair"
 set report $reports/5_grt.rpt
 report_worst_slack -max >  $report
@@ -140,9 +266,8 @@ set cells_before [llength [$block getInsts]]
 # Extraction adds coupling that the global routes do not show, which left
 # the bus wires to the second rank up to 60 ps over the slew limit. Nets
 # within a fifth of their slew or capacitance limit are repaired too. The
-# corridor nets stay dont_touch: they get straight guides at the end of
-# this step (see below), and the slew that their global routes show here
-# is not the slew that they will have.
+# corridor nets stay dont_touch, since the floorplan sized their drivers
+# and repeaters for the straight wire that their guides will hold.
 lock_edge_cells 0
 set_dont_use [get_lib_cells *_ASAP7_75t_SL]
 repair_design -slew_margin 20 -cap_margin 20
@@ -156,12 +281,14 @@ repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 1000
 # so a short hold path reads slower here than in sign-off. The paths from
 # the data inputs to their capture registers lost at most 0.4 ps in run
 # signoff-7, so they are repaired to +4 ps only.
+# The corridor nets stay locked here, unlike in the tree stage. Their
+# timing rests on a straight-wire estimate, not on a route, and a hold
+# buffer on one would stand on a wire that the floorplan split for one
+# repeater. Release 1.2 took 24 such buffers at this stage.
 set hold_margin      18
 set port_hold_margin 4
 lock_edge_cells 0
-lock_corridor_nets 0
 repair_hold_by_class $port_hold_margin $hold_margin -max_buffer_percent 30
-lock_corridor_nets 1
 lock_edge_cells 1
 puts "route: repair at global route added [expr {[llength [$block getInsts]] - $cells_before}] cells"
 detailed_placement
@@ -171,12 +298,11 @@ global_route -congestion_iterations 50 -critical_nets_percentage 10 -verbose \
 # Hold once more on the new routes, with few enough buffers for an
 # incremental route
 estimate_parasitics -global_routing
+estimate_corridor_parasitics
 global_route -start_incremental
 set cells_before [llength [$block getInsts]]
 lock_edge_cells 0
-lock_corridor_nets 0
 repair_hold_by_class $port_hold_margin $hold_margin
-lock_corridor_nets 1
 lock_edge_cells 1
 puts "route: hold repair on the new routes added [expr {[llength [$block getInsts]] - $cells_before}] buffers"
 detailed_placement
@@ -186,12 +312,34 @@ global_route -end_incremental -congestion_report_file $reports/5_grt_congestion_
 # one build the hold buffers and the routes around them took setup from
 # +0.3 ps back to -73.1 ps, and no later stage adds a buffer.
 estimate_parasitics -global_routing
+estimate_corridor_parasitics
 timing_summary "route: global route, before the last setup repair"
 global_route -start_incremental
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 1000 \
     -skip_buffering -skip_buffer_removal -skip_gate_cloning
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_grt_congestion_sized.rpt
+
+# ------------------------------------------------------------------
+# Slew and capacitance on the final routes
+# ------------------------------------------------------------------
+
+# Any route after a repair can lengthen a net that the repair left within
+# its limit, as the second full route did in release 1.2 (run trace-1).
+# The last repair therefore takes slew and capacitance once more, with the
+# first repair's margins, and only an incremental route follows it.
+estimate_parasitics -global_routing
+estimate_corridor_parasitics
+global_route -start_incremental
+set cells_before [llength [$block getInsts]]
+lock_edge_cells 0
+set_dont_use [get_lib_cells *_ASAP7_75t_SL]
+repair_design -slew_margin 20 -cap_margin 20
+unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
+lock_edge_cells 1
+puts "route: slew and capacitance repair on the final routes added [expr {[llength [$block getInsts]] - $cells_before}] cells"
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_grt_congestion_design.rpt
 
 check_placement -verbose
 global_connect
@@ -204,6 +352,7 @@ foreach net {VDD VSS} {
 check_antennas -report_file $reports/5_grt_antennas.rpt
 
 estimate_parasitics -global_routing
+estimate_corridor_parasitics
 timing_summary "route: global route, after repair"
 report_worst_slack -max >> $report
 report_worst_slack -min >> $report
@@ -213,6 +362,38 @@ report_checks -path_delay max -group_path_count 5 -format end >> $report
 report_checks -path_delay min -group_path_count 5 -format end >> $report
 report_checks -path_delay max -fields {slew capacitance fanout} >> $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+
+# Worst slew of any net, and the corridor's loads on their estimates
+sta::redirect_string_begin
+report_check_types -max_slew
+set worst [sta::redirect_string_end]
+if {![regexp {\n(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-?[0-9.]+)\s+\((MET|VIOLATED)\)} $worst -> pin limit slew]} {
+    error "route: no worst slew in the slew report"
+}
+puts "route: worst slew on the final global routes $slew ps at $pin, limit $limit ps"
+
+set corridor_slew 0.0
+set corridor_hold 1e30
+set corridor_short 0
+foreach net $::held_nets {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set pin  [sta::find_pin [$iterm getName /]]
+        set corridor_slew [expr {max($corridor_slew, [get_property $pin slew_max])}]
+        set hold [get_property $pin slack_min]
+        set corridor_hold [expr {min($corridor_hold, $hold)}]
+        if {$hold < $hold_margin} {
+            incr corridor_short
+        }
+    }
+}
+puts [format "route: corridor loads on straight estimates, worst slew %.1f ps, worst hold slack %.1f ps, %d under the %d ps hold margin" \
+          $corridor_slew $corridor_hold $corridor_short $hold_margin]
+
+puts "route: the stage added [expr {[llength [$block getInsts]] - $stage_cells_before}] cells"
+check_signal_limits "route: final global routes"
 
 # ------------------------------------------------------------------
 # Corridor guides
@@ -236,6 +417,18 @@ proc guide_box {column_low row_low column_high row_high} {
     set row_high    [expr {min($::guide_rows - 1, $row_high)}]
     return [odb::new_Rect [expr {$column_low * $::guide_tile}] [expr {$row_low * $::guide_tile}] \
                 [expr {($column_high + 1) * $::guide_tile}] [expr {($row_high + 1) * $::guide_tile}]]
+}
+
+# Corridor nets back to ordinary nets for the detailed router, with their
+# tracks freed
+foreach obstruction [concat $corridor_obstructions $strip_obstructions] {
+    odb::dbObstruction_destroy $obstruction
+}
+foreach net $::held_nets {
+    $net clearSpecial
+}
+if {[llength [$block getObstructions]] != $obstructions_before} {
+    error "route: [llength [$block getObstructions]] routing obstructions left, $obstructions_before before the corridor's"
 }
 
 set grid [$block getGCellGrid]

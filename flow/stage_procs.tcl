@@ -132,3 +132,53 @@ proc check_endpoints {label mode {held 1}} {
         error "$label: the $mode mode times fewer endpoints than sign-off ([join $short { and }])"
     }
 }
+
+# ------------------------------------------------------------------
+# Slew and capacitance limits
+# ------------------------------------------------------------------
+
+# Lists the nets over their slew or capacitance limit, worst pins first,
+# and fails on any net that is not held. The held nets of the corridor
+# are counted apart, since their parasitics are estimates.
+proc check_signal_limits {label} {
+    set held [dict create]
+    foreach net $::held_nets {
+        dict set held [$net getName] 1
+    }
+    sta::redirect_string_begin
+    report_check_types -max_slew -max_capacitance -violators
+    set text [sta::redirect_string_end]
+
+    set kind ""
+    set over {}
+    set held_pins 0
+    foreach line [split $text "\n"] {
+        if {[regexp {^max (slew|capacitance)} $line -> kind]} {
+            continue
+        }
+        if {![regexp {^(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s+\(VIOLATED\)} $line -> name limit value slack]} {
+            continue
+        }
+        set pin [sta::find_pin $name]
+        if {$pin eq "NULL"} {
+            error "$label: pin $name of the limit report not found"
+        }
+        set iterm [sta::sta_to_db_pin $pin]
+        set net_name [expr {$iterm eq "NULL" ? $name : [[$iterm getNet] getName]}]
+        if {[dict exists $held $net_name]} {
+            incr held_pins
+            continue
+        }
+        lappend over [list $slack $kind $name $net_name $value $limit]
+    }
+
+    set nets [lsort -unique [lmap entry $over {lindex $entry 3}]]
+    puts "$label: [llength $nets] nets over their slew or capacitance limit at [llength $over] pins, $held_pins pins on held nets"
+    foreach entry [lrange [lsort -real -index 0 $over] 0 9] {
+        lassign $entry slack kind name net_name value limit
+        puts "$label: max $kind $value against $limit at $name, net $net_name"
+    }
+    if {[llength $nets]} {
+        error "$label: [llength $nets] nets over their slew or capacitance limit"
+    }
+}

@@ -218,7 +218,7 @@ foreach place [concat [lmap place $places {lindex $place 0}] {{no guide across}}
 
 # A net rounds an end when it crosses there with no pin in that end's own
 # rows. A net with a pin there crosses there on its way.
-set round {}
+set round [dict create]
 foreach place {"south end" "north end"} {
     if {![dict exists $by_place $place]} {
         continue
@@ -231,22 +231,26 @@ foreach place {"south end" "north end"} {
             set y
         }]
         if {[llength $inside] == 0} {
-            lappend round [format "%s (%s, guides %.1f um, pins' half perimeter %.1f um)" \
-                               $name $place [microns $length] [microns $span]]
+            dict set round $name [format "%s (%s, guides %.1f um, pins' half perimeter %.1f um)" \
+                                      $name $place [microns $length] [microns $span]]
         }
     }
 }
-lappend lines "crossing_report: [llength $round] nets round an end of column C"
-foreach entry $round {
+lappend lines "crossing_report: [dict size $round] nets round an end of column C"
+foreach entry [dict values $round] {
     lappend lines "crossing_report: round an end: $entry"
 }
 
 set reset_crossers 0
+set reset_round    0
 foreach name [lsort [dict keys $crossers]] {
     if {![dict exists $reset_nets $name]} {
         continue
     }
     incr reset_crossers
+    if {[dict exists $round $name]} {
+        incr reset_round
+    }
     lassign [dict get $crossers $name] net crossings length span
     set route [join [lmap {place entry} $crossings {
         format "%s on %s at y %.2f um" $place [[lindex $entry 0] getName] [microns [lindex $entry 1]]
@@ -254,7 +258,7 @@ foreach name [lsort [dict keys $crossers]] {
     lappend lines [format "crossing_report: reset net %s (from %s), guides %.1f um, pins' half perimeter %.1f um, %s" \
                        $name [dict get $reset_nets $name] [microns $length] [microns $span] $route]
 }
-lappend lines "crossing_report: [dict size $reset_nets] reset nets, $reset_crossers of them across column C"
+lappend lines "crossing_report: [dict size $reset_nets] reset nets, $reset_crossers across column C, $reset_round round an end"
 
 foreach line $lines {
     puts $line
