@@ -83,7 +83,7 @@ $(DESIGN_DIR)/5_grt.odb: $(STAMP_DIR)/grt.stamp
 	$(call backend_run,flow/route.tcl,5_grt,ROUTE_STEP=global)
 	@grep '^route:' $(LOG_DIR)/5_grt.log
 	@sed -n '/Final congestion report/,/Total wirelength/p' $(LOG_DIR)/5_grt.log | tail -14
-	@$(MAKE) --no-print-directory crossing-report CROSSING_ODB=$@
+	$(call crossing_report_run,$@)
 	@RESULTS_DIR=$(DESIGN_DIR) REPORTS_DIR=$(REPORT_DIR) ROUTE_STEP=picture QT_QPA_PLATFORM=offscreen \
 	    timeout 600 $(OPENROAD) -gui -no_init -no_splash flow/route.tcl > $(LOG_DIR)/5_grt_picture.log 2>&1 || \
 	    { tail -5 $(LOG_DIR)/5_grt_picture.log; exit 1; }

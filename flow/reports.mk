@@ -30,13 +30,18 @@ hold-report: $(HOLD_ODB) $(foreach entry,$(HOLD_STAGES),$(lastword $(subst :, ,$
 # where their guides cross it, and the reset nets among them
 CROSSING_ODB ?= $(DESIGN_DIR)/5_grt.odb
 
-.PHONY: crossing-report
-crossing-report: $(CROSSING_ODB)
+# Argument: database
+define crossing_report_run
 	@mkdir -p $(LOG_DIR) $(REPORT_DIR)
-	@CROSSING_ODB=$< CROSSING_REPORT=$(REPORT_DIR)/crossing_$(basename $(notdir $<)).txt \
+	@CROSSING_ODB=$(1) CROSSING_REPORT=$(REPORT_DIR)/crossing_$(basename $(notdir $(1))).txt \
 	    $(OPENROAD) -threads 1 -no_init -no_splash -exit scripts/crossing_report.tcl > $(LOG_DIR)/crossing_report.log 2>&1 || \
 	    { grep -v 'STA-1212\|STA-1111\|STA-1140' $(LOG_DIR)/crossing_report.log | tail -20; exit 1; }
-	@cat $(REPORT_DIR)/crossing_$(basename $(notdir $<)).txt
+	@cat $(REPORT_DIR)/crossing_$(basename $(notdir $(1))).txt
+endef
+
+.PHONY: crossing-report
+crossing-report: $(CROSSING_ODB)
+	$(call crossing_report_run,$<)
 
 # ------------------------------------------------------------------
 # Pass-through corridor
