@@ -143,8 +143,9 @@ edge of channel 2, where column C has no pins. North of column C the site lies a
 midpoint itself. ``SDFHx3`` then drives about 91 um, with about 40% of the full wire's RC,
 and the inverter drives the last 55 um, with about 15%. Both halves of every wire are
 dont_touch, and the inverters are locked, so that placement and clock-tree repair leave them
-as planned. Hold repair may release them, since a rank flop's scan input can need a buffer,
-and that input hangs on the corridor net of the flop before it.
+as planned. Hold repair at the tree stage may release them, since a rank flop's scan input
+can need a buffer, and that input hangs on the corridor net of the flop before it. The
+global-route stage keeps them locked.
 
 A split wire still needs a straight route. In run signoff-4 the global router took 211 of
 the 1,088 first halves more than a quarter longer than straight, around a macro or through
@@ -172,6 +173,16 @@ Worst signal slew at SS, any net          390.8 ps          309.9 ps
 
 The two long first halves of signoff-5 (bits 743 and 745) each carry a scan link 48 to 61 um
 along the first rank on M3.
+
+Routed with the rest, the corridor's own global routes still took about half of the wiring in
+the gap between records 1 and QP map 1, and a third of the nets that cross column C took the
+long way round (run trace-1). Since revision B the corridor nets are left out of every global
+route of the stage. Each one reserves one M6 track along its trunk, which is 34.8% of M6
+across column C, and its timing in the stage's repairs rests on a straight-wire estimate with
+M6's resistance and capacitance. The strip under statistics 1 is blocked to the router as
+well. From release 1.2's tree checkpoint, the nets that round an end of column C fell from 39
+to 4, and the worst signal slew at global route from 466.9 to 254.4 ps (run grt-10).
+``make crossing-report`` lists the crossings of column C after global routing.
 
 .. image:: img/placement.png
    :width: 50%

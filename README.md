@@ -277,6 +277,7 @@ builds of the same commit give the same databases.
 | `make eco`, `make eco-signoff` | The ECO revision from the base database: patched sources, resynthesis, the ECO script, its timing of the new paths and views; then its `signoff run` and own checks |
 | `make hold-report`, `make hold-loss` | The hold buffers by stage and class, and the hold slack lost after global route against sign-off (run with `make signoff`) |
 | `make spare-report` | The spare islands by place and cell type, the spares used and left, and the largest distance from a placed logic cell to an island with spares left (run with `make signoff`) |
+| `make crossing-report` | The nets that cross column C, by the gap, macro or end where their global-route guides cross it, the nets that round an end, and the reset nets among them (run with `make global-route`) |
 
 ## Documents
 
