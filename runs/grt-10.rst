@@ -51,11 +51,13 @@ stage in ``make global-route``.
 2. Results
 ==========
 
-Three trials ran. Trial 1 had the fix without the strip, trial 2 added a region adjustment of
-the strip and gave the same routes to the micron, and trial 3 is the committed stage. The
-figures of release 1.2 are from its ``5_grt.odb`` and stage log. A repeat of that stage at 4
-threads from the same checkpoint gave the same log lines and took 535 s. The table compares
-release 1.2 with trial 3.
+Three trials ran. Trial 1 had the fix without the strip and left 18 nets round an end of
+column C, 14 of them under statistics 1. Trial 2 added a region adjustment of the strip and
+gave the same routes to the micron. Trial 3 is the committed stage, and a repeat from the
+files of commit c9b59cf wrote a ``5_grt.odb`` equal to it byte for byte. The figures of release
+1.2 are from its ``5_grt.odb`` and stage log. A repeat of that stage at 4 threads from the same
+checkpoint gave the same log lines up to its corridor guides in 535 s. It wrote no database,
+since its script was edited while it ran. The table compares release 1.2 with trial 3.
 
 ===============================================  ========================  ========================
 Figure                                           Release 1.2 (signoff-9)   grt-10, trial 3
@@ -77,7 +79,7 @@ Hold WNS at the end of the stage                 +4.0 ps                   +6.0 
 Cells added by the stage                         1,215                     908
 Buffers on corridor nets added by the stage      24                        0
 Shift setup from ``core_rst_n``, 1,176 ps        -14.8 ps                  +66.0 ps
-Stage time at 4 threads                          535 s                     316 s
+Stage time at 4 threads                          535 s                     316 s, 361 s repeated
 ===============================================  ========================  ========================
 
 A net counts as detoured when its guides are longer than 1.25 times its pins' half perimeter
@@ -101,10 +103,10 @@ The nets of trace-1 now cross straight, all through the gap of records 1 and QP 
 reset nets ``net14367`` and ``net13523`` have 41.6 um and 61.6 um of guides (136.2 um and
 91.2 um in release 1.2), ``net13854`` has 137.9 um (230.3 um), and ``_04005_`` and
 ``_00638_``, the worst two of the six nets over the slew limit in release 1.2's guides, have
-67.3 um and 96.3 um (153.9 um and 176.1 um). The four nets that still round the north end (``net13441``,
-``net13440`` and two leaf nets of the ``issue_clk`` tree) have their highest pins 4.7 to
-5.9 um below the top of QP map 1, and the gap lies about 40 um lower. Their guides are at most
-1.34 times their pins' half perimeter. No report asks for a wider gap.
+67.3 um and 96.3 um (153.9 um and 176.1 um). The four nets that still round the north end
+(``net13441``, ``net13440`` and two leaf nets of the ``issue_clk`` tree) have their highest
+pins 4.7 to 5.9 um below the top of QP map 1, and the gap lies about 40 um lower. Their guides
+are at most 1.34 times their pins' half perimeter. No report asks for a wider gap.
 
 The limit check was run once on release 1.2's ``5_grt.odb``, with the parasitics estimated
 from its guides. It failed as it must::
@@ -119,9 +121,14 @@ from its guides. It failed as it must::
 No detailed route, extraction or sign-off was run on the trial, so the figures above are
 global-route figures. The corridor's estimate uses the platform's M6 values (11.9 ohm/um),
 while the routed corridor of run signoff-3 read 18.3 ohm/um on average. Its slew at
-sign-off is judged by ``make corridor-report`` as before. Twenty corridor loads are between
-+16.8 and +18 ps of hold at global route, under the 18 ps margin, and they now rest on the
-tree stage's repair and on the hold repair of the ECO stage. The via stacks of the corridor's
-pins take no router capacity in this scheme. The shift-mode setup of the reset paths at
-1,111 ps (design review, finding G2) was read in the global-route view only, not in sign-off.
-The congestion report files were not written, since no route ended with overflow.
+sign-off is judged by ``make corridor-report`` as before. Twenty corridor loads end the stage
+between +16.8 and +18 ps of hold, under its 18 ps margin, and they rest on the tree stage's
+repair and on the ECO stage's threshold swaps. A later session on the trial's ``5_grt.odb``,
+with the global routes read back from the guides and the same M6 estimate, reads 26 such
+loads, the worst +9.5 ps at ``rank2_q[0]``, ``[2]`` and ``[4]``. Read back from their straight
+guides alone, the corridor nets get no parasitics at all (708 ``EST-0026`` warnings, as on
+release 1.2's database), so any later view of this checkpoint must estimate them the same
+way. The hold of these paths after detailed routing was not measured. The via stacks of the
+corridor's pins take no router capacity in this scheme. The shift-mode setup of the reset
+paths at 1,111 ps (design review, finding G2) was read in the global-route view only, not in
+sign-off. The congestion report files were not written, since no route ended with overflow.
