@@ -278,6 +278,7 @@ builds of the same commit give the same databases.
 | `make hold-report`, `make hold-loss` | The hold buffers by stage and class, and the hold slack lost after global route against sign-off (run with `make signoff`) |
 | `make path-classes`, `make test-path-classes` | Worst placed setup slack and negative endpoints at SS by path class (reset bound, `rate_ready`, ports, record loop, splitter, macros, registers) in both modes; `PATH_CLASS_ODB` and `CORE_PERIOD_PS` point it at a trial build (`runs/trial-1111-1.rst`). The test shows the report stopping on an empty class and on an SDC warning |
 | `make spare-report` | The spare islands by place and cell type, the spares used and left, and the largest distance from a placed logic cell to an island with spares left (run with `make signoff`) |
+| `make crossing-report` | The nets that cross column C, by the gap, macro or end where their global-route guides cross it, the nets that round an end, and the reset nets among them (run with `make global-route`) |
 
 ## Documents
 
