@@ -273,71 +273,106 @@ module ccr_splitter (
     // Beat buffer
     // ------------------------------------------------------------------
 
-    // Entry 0 is the head and drives the rate port from its flops. The
-    // port's ready only shifts the entries and never reaches the launch.
+    // The output register drives the rate port from its flops and the store
+    // holds up to five beats behind it. Every beat is written to the store,
+    // and one that goes straight to the output register is consumed in the
+    // same cycle. The port's ready therefore reaches only the output
+    // register's enable, the read pointer and the counts, and never a store
+    // enable or a mux select.
+    localparam STORE_ENTRIES = BEAT_ENTRIES - 1;
+
     wire [143:0] new_beat = {lane_member_valid_q, lane_qp_q, lane_value};
     wire         push     = lane_valid_q;
     wire         pop      = rate_valid & rate_ready;
 
-    reg  [2:0]                  beat_count_q;
-    wire [144*BEAT_ENTRIES-1:0] beats;
+    reg  [STORE_ENTRIES-1:0]     write_select_q;
+    reg  [STORE_ENTRIES-1:0]     read_select_q;
+    reg  [2:0]                   stored_q;
+    wire [144*STORE_ENTRIES-1:0] store;
+    reg  [143:0]                 store_head;
+    reg  [143:0]                 output_q;
+    wire                         output_clk;
 
-    wire [2:0] beat_count_next = beat_count_q + {2'd0, push} - {2'd0, pop};
-    wire [2:0] tail            = beat_count_q - {2'd0, pop};
+    integer entry;
 
+    wire store_empty = (stored_q == 3'd0);
+    wire load        = (~rate_valid | rate_ready) & (~store_empty | push);
+
+    // Store entries
     generate
-        for (i = 0; i < BEAT_ENTRIES; i = i + 1) begin : g_beat
+        for (i = 0; i < STORE_ENTRIES; i = i + 1) begin : g_store
             reg  [143:0] data_q;
-            wire         take_new = push & (tail == i);
-            wire         shift    = pop & (beat_count_q > i + 1);
-            wire         beat_clk;
+            wire         entry_clk;
 
             ccr_clock_gate #(.RESET_OPEN(1)) u_gate (
                 .clk         (clk),
                 .reset       (reset),
-                .enable      (take_new | shift),
+                .enable      (push & write_select_q[i]),
                 .test_enable (test_enable),
-                .gated_clk   (beat_clk)
+                .gated_clk   (entry_clk)
             );
 
-            if (i == BEAT_ENTRIES - 1) begin : g_last
-                always @(posedge beat_clk) begin
-                    data_q <= new_beat;
-                end
-            end else if (i == 0) begin : g_head
-                // The head's lane valid bits reset, so the rate port shows
-                // no unknown control bit after reset.
-                always @(posedge beat_clk) begin
-                    if (reset)
-                        data_q[143:140] <= 4'd0;
-                    else
-                        data_q[143:140] <= take_new ? new_beat[143:140] : beats[144*(i+1)+140 +: 4];
-                    data_q[139:0] <= take_new ? new_beat[139:0] : beats[144*(i+1) +: 140];
-                end
-            end else begin : g_middle
-                always @(posedge beat_clk) begin
-                    data_q <= take_new ? new_beat : beats[144*(i+1) +: 144];
-                end
+            always @(posedge entry_clk) begin
+                data_q <= new_beat;
             end
 
-            assign beats[144*i +: 144] = data_q;
+            assign store[144*i +: 144] = data_q;
         end
     endgenerate
 
-    always @(posedge clk) begin
-        if (reset) begin
-            beat_count_q <= 3'd0;
-            rate_valid   <= 1'b0;
-            reserved_q   <= 3'd0;
-        end else begin
-            beat_count_q <= beat_count_next;
-            rate_valid   <= beat_count_next != 3'd0;
-            reserved_q   <= reserved_q + (launch ? head_beats : 3'd0) - {2'd0, pop};
+    // Oldest stored beat
+    always @(*) begin
+        store_head = 144'd0;
+        for (entry = 0; entry < STORE_ENTRIES; entry = entry + 1) begin
+            store_head = store_head | (store[144*entry +: 144] & {144{read_select_q[entry]}});
         end
     end
 
-    assign rate_lane_valid = beats[143:140];
-    assign rate_qp         = beats[139:96];
-    assign rate_value      = beats[95:0];
+    // Output register
+    wire [143:0] next_beat = store_empty ? new_beat : store_head;
+
+    ccr_clock_gate #(.RESET_OPEN(1)) u_output_gate (
+        .clk         (clk),
+        .reset       (reset),
+        .enable      (load),
+        .test_enable (test_enable),
+        .gated_clk   (output_clk)
+    );
+
+    // The lane valid bits reset, so the rate port shows no unknown control
+    // bit after reset.
+    always @(posedge output_clk) begin
+        if (reset)
+            output_q[143:140] <= 4'd0;
+        else
+            output_q[143:140] <= next_beat[143:140];
+        output_q[139:0] <= next_beat[139:0];
+    end
+
+    // Pointers and counts
+    wire [2:0] stored_after_push     = stored_q + {2'd0, push};
+    wire [2:0] reserved_after_launch = reserved_q + (launch ? head_beats : 3'd0);
+
+    always @(posedge clk) begin
+        if (reset) begin
+            write_select_q <= {{(STORE_ENTRIES-1){1'b0}}, 1'b1};
+            read_select_q  <= {{(STORE_ENTRIES-1){1'b0}}, 1'b1};
+            stored_q       <= 3'd0;
+            rate_valid     <= 1'b0;
+            reserved_q     <= 3'd0;
+        end else begin
+            if (push)
+                write_select_q <= {write_select_q[STORE_ENTRIES-2:0], write_select_q[STORE_ENTRIES-1]};
+            if (load)
+                read_select_q <= {read_select_q[STORE_ENTRIES-2:0], read_select_q[STORE_ENTRIES-1]};
+            stored_q   <= load ? stored_after_push - 3'd1 : stored_after_push;
+            rate_valid <= push | ~store_empty | (rate_valid & ~rate_ready);
+            reserved_q <= pop ? reserved_after_launch - 3'd1 : reserved_after_launch;
+        end
+    end
+
+    assign rate_lane_valid = output_q[143:140];
+    assign rate_qp         = output_q[139:96];
+    assign rate_value      = output_q[95:0];
 
 endmodule
