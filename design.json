@@ -4,6 +4,7 @@
     "rtl/ccr_sync.v",
     "rtl/ccr_reset_sync.v",
     "rtl/ccr_clock_gate.v",
+    "rtl/ccr_tie_cell.v",
     "rtl/ccr_cdc_handshake.v",
     "rtl/ccr_sram_256x128.v",
     "rtl/ccr_sram_256x64.v",

@@ -67,8 +67,10 @@ read_slang --top $top --single-unit --keep-hierarchy --ignore-assertions \
 hierarchy -check -top $top
 yosys proc
 
-# The clock gate view names the RVT cell, and the gates take the first flavour
+# The clock gate and tie cell views name RVT cells, and take the first flavour
 yosys chtype -map ICGx1_ASAP7_75t_R ICGx1_ASAP7_75t_$first_vt
+yosys chtype -map TIEHIx1_ASAP7_75t_R TIEHIx1_ASAP7_75t_$first_vt
+yosys chtype -map TIELOx1_ASAP7_75t_R TIELOx1_ASAP7_75t_$first_vt
 
 # Synchronizer stages must survive as separate flops even where two
 # synchronizers sample the same signal.
@@ -158,6 +160,12 @@ if {[llength $misplaced]} {
 set copies [llength [regexp -all -inline -line {^\s+DFF\S+\s+\\u_engine\.select_copy\S+\s*\($} $netlist]]
 if {$copies != 24} {
     error "the rate engine's select copies were merged: $copies flops, not 24"
+}
+
+# The revision mark keeps one tie cell for each of its eight bits
+set revision_ties [llength [regexp -all -inline -line {^\s+TIE(?:HI|LO)x1\S+\s+\\u_ahb_regs\.g_revision_bit\S+u_tie\S+u_cell\s*\($} $netlist]]
+if {$revision_ties != 8} {
+    error "the revision mark has $revision_ties tie cells, not 8"
 }
 
 set stat_libs {}

@@ -40,6 +40,7 @@ module ccr_ahb_regs (
 
     localparam [9:0] ADDRESS_ID             = 10'h000;
     localparam [9:0] ADDRESS_STATUS         = 10'h001;
+    localparam [9:0] ADDRESS_REVISION       = 10'h002;
     localparam [9:0] ADDRESS_LINE_RATE      = 10'h004;
     localparam [9:0] ADDRESS_MIN_RATE       = 10'h005;
     localparam [9:0] ADDRESS_RATE_AI        = 10'h006;
@@ -53,6 +54,9 @@ module ccr_ahb_regs (
     localparam [7:0] ADDRESS_IND_DATA       = 8'h05;
 
     localparam [31:0] BLOCK_ID = 32'h43435231;
+
+    // Full-layer revision in the high nibble, metal revision in the low
+    localparam [7:0]  REVISION = 8'hB0;
 
     localparam [2:0] TABLE_RECORDS    = 3'd0;
     localparam [2:0] TABLE_STATISTICS = 3'd2;
@@ -107,8 +111,11 @@ module ccr_ahb_regs (
     wire         response_take;
     wire         param_pending;
     wire         data_clk;
+    wire [7:0]   revision;
 
     integer      word;
+
+    genvar       i;
 
     // ------------------------------------------------------------------
     // Address phase
@@ -120,6 +127,7 @@ module ccr_ahb_regs (
 
     assign mapped = (word_address == ADDRESS_ID)
                   | (word_address == ADDRESS_STATUS)
+                  | (word_address == ADDRESS_REVISION)
                   | ((word_address >= ADDRESS_LINE_RATE) & (word_address <= ADDRESS_TICK))
                   | (word_address == ADDRESS_IND_CTRL)
                   | (word_address[9:2] == ADDRESS_IND_DATA);
@@ -347,6 +355,22 @@ module ccr_ahb_regs (
     end
 
     // ------------------------------------------------------------------
+    // Revision mark
+    // ------------------------------------------------------------------
+
+    // Each bit has its own tie cell, so a metal-only revision changes a bit
+    // by moving its load to a spare tie cell of the other value.
+    generate
+        for (i = 0; i < 8; i = i + 1) begin : g_revision_bit
+            ccr_tie_cell #(
+                .VALUE (REVISION[i])
+            ) u_tie (
+                .value_out (revision[i])
+            );
+        end
+    endgenerate
+
+    // ------------------------------------------------------------------
     // Read data
     // ------------------------------------------------------------------
 
@@ -357,6 +381,9 @@ module ccr_ahb_regs (
             end
             ADDRESS_STATUS: begin
                 read_data = {27'd0, ind_error_q, ind_abort_q, ind_busy_q, param_pending, core_ready};
+            end
+            ADDRESS_REVISION: begin
+                read_data = {24'd0, revision};
             end
             ADDRESS_LINE_RATE: begin
                 read_data = {8'd0, line_rate_q};
