@@ -251,10 +251,14 @@ w/s. The upper bound follows from ``R(s) > 2^24/s - 1`` and the two truncations.
 
 The splitter takes updates into a four-entry buffer, computes the sum and the reciprocal,
 then the eight shares, and multiplies four members a cycle in four lanes of ``ccr_mul``
-(24 x 17, two stages). Beats go into an output buffer whose head drives the rate port. The
-splitter launches an update only when the output buffer has room for all of its beats, so
-``rate_ready`` only moves the head of that buffer. With ``rate_ready`` high it sustains one
-beat a cycle, two beats for each update of eight members.
+(24 x 17, two stages). Beats go into an output buffer of six beats: an output register that
+drives the rate port, and a circular store of five entries behind it. Every beat is written
+to the store at its write pointer, and a beat that goes straight to the output register is
+consumed in the same cycle. The output register's next value is selected by registers
+alone, so ``rate_ready`` reaches only the output register's enable, the read pointer and the
+counts. The splitter launches an update only when the output buffer has room for all of its
+beats. With ``rate_ready`` high it sustains one beat a cycle, two beats for each update of
+eight members.
 
 The stages of the event latency (interface specification, section 4.3) are given below.
 
