@@ -46,16 +46,17 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=latency",
+      "+test=workload +core_period_ns=1.111 +min_update_rate_mps=450",
+      "+test=latency,bypass",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=split",
-      "+test=membership",
-      "+test=bypass",
+      "+test=split,membership",
       "+test=scanner",
       "+test=params",
       "+test=indirect",
-      "+test=reset"
+      "+test=reset",
+      "+test=revision",
+      "+test=ready"
     ]
   },
   "spec": "doc/plan.rst",

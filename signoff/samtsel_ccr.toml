@@ -16,6 +16,14 @@ odb   = "build/samtsel_ccr/6_final.odb"
 gds   = "build/samtsel_ccr/6_final.gds"
 
 # ------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------
+
+# Two runs carry the workload, and power takes the one at the design's own period
+[power]
+workload = "test=workload"
+
+# ------------------------------------------------------------------
 # Corners on the restricted libraries
 # ------------------------------------------------------------------
 
