@@ -28,6 +28,9 @@ module fourstate_tb;
     localparam QP_COUNT       = 64;
     localparam RECORD_COUNT   = 16;
 
+    localparam [11:0] ADDR_ID       = 12'h000;
+    localparam [11:0] ADDR_REVISION = 12'h008;
+
     // ------------------------------------------------------------------
     // Ports
     // ------------------------------------------------------------------
@@ -214,6 +217,52 @@ module fourstate_tb;
         end
     end
 
+    // Every OKAY read returns known data, checked in mid-cycle of the
+    // last cycle of its data phase
+    reg        read_phase;
+    reg        read_identity;
+    reg [11:0] read_addr;
+    reg        identity_bus;
+    integer    read_count;
+    integer    identity_count;
+
+    initial begin
+        read_phase     = 1'b0;
+        read_identity  = 1'b0;
+        read_addr      = 12'd0;
+        identity_bus   = 1'b0;
+        read_count     = 0;
+        identity_count = 0;
+    end
+
+    always @(posedge fabric_clk) begin
+        if (fabric_rst_n !== 1'b1) begin
+            read_phase    = 1'b0;
+            read_identity = 1'b0;
+        end else if (ahb_hready === 1'b1) begin
+            read_phase    = ahb_hsel === 1'b1 && ahb_htrans[1] === 1'b1 && ahb_hwrite === 1'b0;
+            read_identity = read_phase && identity_bus;
+            read_addr     = ahb_haddr;
+        end
+    end
+
+    always @(negedge fabric_clk) begin
+        if (fabric_live && read_phase && ahb_hready === 1'b1 && ahb_hresp === 1'b0) begin
+            read_count = read_count + 1;
+            if (^ahb_hrdata === 1'bx) begin
+                unknown_count = unknown_count + 1;
+                if (unknown_count <= REPORT_LIMIT)
+                    $display("FOURSTATE UNKNOWN ahb_hrdata = %b reading %h at %0.3f ns", ahb_hrdata, read_addr,
+                             $realtime);
+            end
+            if (read_identity) begin
+                identity_count = identity_count + 1;
+                $display("FOURSTATE read of %h gives %h", read_addr, ahb_hrdata);
+            end
+            read_phase = 1'b0;
+        end
+    end
+
     // ------------------------------------------------------------------
     // Traffic
     // ------------------------------------------------------------------
@@ -319,6 +368,9 @@ module fourstate_tb;
     reg        data_phase_write;
     reg [31:0] next_word;
     reg [31:0] ahb_draw;
+    integer    identity_left;
+
+    initial identity_left = 0;
 
     always @(posedge fabric_clk) begin
         if (hready_seen === 1'b1 && fabric_rst_n === 1'b1) begin
@@ -392,6 +444,18 @@ module fourstate_tb;
                 4'd14: ahb_haddr = 12'h100;
                 default: ahb_haddr = 12'h040;
             endcase
+
+            // REVISION and then ID come first after a reset
+            identity_bus = 1'b0;
+            if (identity_left != 0) begin
+                ahb_hsel      = 1'b1;
+                ahb_htrans    = 2'b10;
+                ahb_hsize     = 3'd2;
+                ahb_hwrite    = 1'b0;
+                ahb_haddr     = (identity_left == 2) ? ADDR_REVISION : ADDR_ID;
+                identity_bus  = 1'b1;
+                identity_left = identity_left - 1;
+            end
         end
     end
 
@@ -466,12 +530,19 @@ module fourstate_tb;
     task traffic_phase;
         input [8*24-1:0] name;
         begin
-            event_count   = 0;
-            command_count = 0;
-            beat_count    = 0;
-            ahb_count     = 0;
-            error_count   = 0;
+            event_count    = 0;
+            command_count  = 0;
+            beat_count     = 0;
+            ahb_count      = 0;
+            error_count    = 0;
+            identity_count = 0;
+            identity_left  = 2;
             core_cycles(TRAFFIC_CYCLES);
+            if (identity_count != 2) begin
+                fault_count = fault_count + 1;
+                $display("FOURSTATE FAULT phase %0s completed %0d of the reads of REVISION and ID with OKAY", name,
+                         identity_count);
+            end
             $display("FOURSTATE phase %0s: %0d events, %0d commands, %0d rate beats, %0d AHB transfers, %0d ERROR responses",
                      name, event_count, command_count, beat_count, ahb_count, error_count);
             if (event_count == 0 || command_count == 0 || beat_count == 0 || ahb_count == 0 || error_count == 0) begin
@@ -541,8 +612,8 @@ module fourstate_tb;
         reset_in_traffic(1'b1, 1'b1, "both resets");
         traffic_phase("after both resets");
 
-        $display("FOURSTATE END %0d core samples, %0d fabric samples, %0d unknown, %0d traffic faults",
-                 core_samples, fabric_samples, unknown_count, fault_count);
+        $display("FOURSTATE END %0d core samples, %0d fabric samples, %0d reads, %0d unknown, %0d traffic faults",
+                 core_samples, fabric_samples, read_count, unknown_count, fault_count);
         if (unknown_count == 0 && fault_count == 0 && core_samples > 0 && fabric_samples > 0)
             $display("FOURSTATE PASS");
         else
