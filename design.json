@@ -47,10 +47,10 @@
     "plusargs": [
       "+test=workload",
       "+test=workload +core_period_ns=1.111 +min_update_rate_mps=450",
-      "+test=latency,bypass",
+      "+test=latency,bypass,split",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=split,membership",
+      "+test=membership,leave",
       "+test=scanner",
       "+test=params",
       "+test=indirect",
