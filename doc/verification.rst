@@ -9,13 +9,22 @@ The self-checking testbench ``ccr_tb`` (``tb/ccr_tb.sv``) holds the design once 
 with the project's models of the three macro types, and drives it only through its ports.
 It was written from the interface specification and the specification (plan), without
 reference to the RTL. Verilator builds it with ``--binary --timing``. Each run is chosen by
-``+test=NAME``, may take ``+seed=N``, and reads the core period from ``+period_ns``, which
-comes last on the command line. Every random choice comes from one generator of the bench,
-seeded by ``+seed`` or, without it, by the simulator's seed. The fabric clock runs at 2.5 ns
-with a random phase to the core clock. Every run starts with both resets low for exactly 40 ns, ends with
-``BENCH PASS`` as its last line or prints ``BENCH FAIL`` with the time and the expected and
-seen values, and stops at a watchdog (60 us for ``workload``, 150 us for ``scanner``,
-400 us otherwise).
+``+test=NAME`` and may take ``+seed=N``. The core period comes from ``+period_ns``, which
+comes last on the command line, unless ``+core_period_ns`` gives another. Every random
+choice comes from one generator of the bench, seeded by ``+seed`` or, without it, by the
+simulator's seed. The fabric clock runs at 2.5 ns with a random phase to the core clock.
+Every run starts with both resets low for exactly 40 ns, ends with ``BENCH PASS`` as its last
+line or prints ``BENCH FAIL`` with the time and the expected and seen values, and stops at a
+watchdog (60 us for ``workload``, 150 us for ``scanner``, 400 us otherwise).
+
+Sign-off takes at most twelve runs, so one run may hold several tests (``+test=A,B``). Between
+two tests both resets are held low for 40 ns and the power-up sequence runs again, which
+returns the block to its power-up state (interface specification, section 8.4). Each test
+therefore starts as it would alone, and the watchdogs of the tests add up.
+
+The bench holds the register map of interface specification section 5.2, with ``REVISION``
+at 0x008 (read-only, 0x000000B0) beside ``ID``. Every read of a register is compared with
+the map, and every transfer to an address outside it must get the ERROR response.
 
 The reference model ``ccr_model_pkg`` (``tb/ccr_model.sv``) is written from the same two
 documents. It holds the 512 records, member lists and statistics words, the 2,048 QP-map
@@ -40,8 +49,9 @@ Output                     Check
 ``scan_out``               Zero in functional mode
 ``evt_ready``,             Low during a core reset, from its assertion (checked 1 ps later),
 ``mbr_ready``              and for 256 cycles after its release
-``rate_valid``             Low during a core reset. Once high, it stays high with unchanged
-                           lanes until the beat is taken
+``rate_valid``             Low during a core reset, and after it until a membership command
+                           has been taken, since the reset clears every table. Once high, it
+                           stays high with unchanged lanes until the beat is taken
 rate beats                 Each taken beat matches the next update of the model in issue
                            order, lane for lane (valid bits, QP, rate). No update may be
                            missing when the block goes idle
@@ -85,10 +95,27 @@ periods together, so the alpha decay of a timer increase is never in doubt.
 2. Runs
 =======
 
-The sign-off runs are listed below in the order of ``design.json``. The names follow the
-plusargs. Findings R1 to R15 and cases S1 to S4 are those of the design review document. The
-last run, ``leave``, belongs to the revision 1.3 bench only. That bench is the same testbench
-and model with the ECO's testbench patch applied, and runs all twelve.
+The twelve sign-off runs of ``design.json`` hold fifteen tests, as listed below. The run
+names follow the plusargs.
+
+====  =================================================================  ======================
+Run   Plusargs                                                           Tests
+====  =================================================================  ======================
+1     ``+test=workload``                                                 workload at 1.176 ns
+2     ``+test=workload +core_period_ns=1.111 +min_update_rate_mps=450``  workload at 1.111 ns
+3     ``+test=latency,bypass,split``                                     latency, bypass, split
+4, 5  ``+test=random +seed=1``, ``+test=random +seed=2``                 random
+6     ``+test=membership,leave``                                         membership, leave
+7     ``+test=scanner``                                                  scanner
+8     ``+test=params``                                                   params
+9     ``+test=indirect``                                                 indirect
+10    ``+test=reset``                                                    reset
+11    ``+test=revision``                                                 revision
+12    ``+test=ready``                                                    ready
+====  =================================================================  ======================
+
+The tests are described below. Findings R1 to R15, G1 to G7 and cases S1 to S4 are those of
+the design review document.
 
 .. list-table::
    :header-rows: 1
@@ -101,8 +128,11 @@ and model with the ECO's testbench patch applied, and runs all twelve.
      - 256 joins give 16 even and 16 odd records of eight members each. 3,000 congestion
        notifications then alternate between the banks with ``rate_ready`` high, every beat
        checked. The update rate is measured from the first to the last update of the
-       stream. Statistics, counters and records are read back
-     - R1 (throughput with both banks in use), R13, power activity
+       stream and must reach ``+min_update_rate_mps`` (425 unless given). A cycle in which
+       no update retired two cycles after the one before is a lost cycle, and the run fails
+       on any. Statistics, counters and records are read back. The second run takes a core
+       period of 1.111 ns and a minimum of 450 M updates/s
+     - R1 (throughput with both banks in use), R13, G6, power activity
    * - ``latency``
      - 48 single events on an idle block, with gaps of 30 to 32 cycles so that both slot
        parities occur, to records of one, five and eight members and to a record whose
@@ -113,10 +143,12 @@ and model with the ECO's testbench patch applied, and runs all twelve.
      - Random parameters with timers off. Three phases of 3,000 cycles mix events of every
        type (including reserved types and unmapped QPs), joins, leaves and rejected
        commands, random ``rate_ready`` and long back-pressure bursts, and random indirect
-       reads and writes of records and statistics, QP-map reads and refused accesses. Every
-       record, list, statistics word, QP-map word of the pool and the counter word are
-       compared after each phase
-     - Model agreement under back-pressure, interface 4.4 and 5.5
+       reads and writes of records and statistics, QP-map reads and refused accesses. One
+       fabric step in ten is a short burst of reads and writes of ``ID``, ``REVISION``, the
+       ``IND_DATA`` words and addresses outside the map, at any size and alignment, each read
+       checked against the register map. Every record, list, statistics word, QP-map word of
+       the pool and the counter word are compared after each phase
+     - Model agreement under back-pressure, interface 4.4, 5.1, 5.2 and 5.5
    * - ``split``
      - A lone member at every weight 1 to 15, in slot 0 and in slot 2. A record of eight
        members whose weights rise one at a time from 1 to 15 (sums 1 to 120), with
@@ -186,7 +218,7 @@ and model with the ECO's testbench patch applied, and runs all twelve.
        resets together at 40 ns at a random moment, after which registers, counters and
        tables read their reset values and the probe runs on the default set
      - R5, R8, R10, S2, interface 8
-   * - ``leave`` (revision 1.3, by patch)
+   * - ``leave``
      - Leaves of mapped QPs with the right and a wrong record field. After each case the
        counter word, the QP-map word, the member list and the record are read back, and a
        notification must show, or lack, the QP's member rate. A leave 0 to 12 cycles after
@@ -199,10 +231,32 @@ and model with the ECO's testbench patch applied, and runs all twelve.
        notification's update must hold the QP and ``stale_drops`` must not move. Leaves
        with weight 0. A join and a wrong leave of two QPs of one QP-map word back to back,
        in both orders
-     - Leave rule of revision 1.3 (interface 3.2), interface 7, interface 8.2
+     - Leave rule (interface 3.2), interface 7, interface 8.2
+   * - ``revision``
+     - Eight members on record 5 and three on record 6, with notifications and a byte
+       count. ``REVISION`` is written with all ones, zero, its complement, 0xB1 and random
+       data, each write read back at once, then at every other size and at the three
+       misaligned addresses, which must get ERROR. ``STATUS`` must read ``core_ready`` alone,
+       and every register, the counter word and both records must be unchanged, with a
+       notification after. This follows a core reset alone, a fabric reset alone and both
+       together, three times each, each held for exactly 40 ns from a falling fabric edge.
+       ``REVISION`` and then ``ID`` are read in the first fabric cycle after the release,
+       and during a core reset alone as well
+     - Interface 5.1, 5.2 and 8.2 to 8.4, R8, G4
+   * - ``ready``
+     - Sixteen records of eight members, eight in each bank, and streams of notifications
+       that alternate between the banks, so every update is two beats. ``rate_ready`` low
+       for one cycle after high runs of 1 to 12 cycles. Low for 400 to 1,500 cycles from a
+       first and from a second beat, while the stream goes on, after which no event may
+       have been taken in the last 100 cycles. Toggling every cycle, starting high and
+       starting low. Random at 50%, 90% and 15%, and in random runs of 1 to 40 cycles. Last,
+       six core resets at 40 ns with ``rate_ready`` low and a beat waiting, from a first or
+       a second beat; ``rate_ready`` then stays low for 300 cycles, rises at the release or
+       turns random, and new records take a stream with random runs. Every stream must give
+       exactly one update of two beats per notification, in order, each matching the model
+     - G1, interface 2.3, 3.3, 4.4, 8.1 and 8.2, R5
 
-In the revision 1.3 bench, a quarter of the random leaves in ``random`` and ``reset`` name a
-wrong record.
+A quarter of the random leaves in ``random`` and ``reset`` name a wrong record.
 
 Every run also covers the first transfers after power-up. An unmapped event and a rejected
 command are offered during the power-up reset and must be taken in the first cycle their
@@ -212,7 +266,11 @@ ready output is high, and a register write is started in the first fabric cycle 
 3. Figures
 ==========
 
-The runs print the figures below. The sign-off reads them as ``bench_`` figures.
+The runs print the figures below. The sign-off reads them as ``bench_`` figures. The
+workload run at 1.111 ns prints no ``FIGURE`` line, so that the figures and the power window
+come from the run at the design's own period. It prints its rate as
+``workload: 450.05 M updates/s at 1.111 ns`` instead. Both workload runs print their lost
+cycles, and ``ready`` prints the events taken while ``rate_ready`` was held low.
 
 ========================  ========  ==================================================================
 Line                      Run       Meaning
@@ -326,4 +384,7 @@ The following are not checked by this testbench:
 - The exact cycle at which ``ind_busy`` clears after a fabric reset, which the specification
   leaves open.
 - Scan shift, which its own simulation covers, and unknown values, which the four-state
-  simulation covers.
+  simulation covers. That simulation reads ``REVISION`` and ``ID`` first after every reset
+  and fails on any unknown bit of ``ahb_hrdata`` in an OKAY read.
+- Timing at 1.111 ns. The RTL runs without delays, so the workload at that period shows the
+  cycles of the design and its rate at that clock, not whether its paths meet it.
