@@ -73,3 +73,4 @@ signoff-10,aa88366,whole sign-off,13.0,0,7.8,0,0,7486.6,55014,release 1.3 clean 
 signoff-10b,0c0ebe9,ECO,,,,0,0,,,second build: base of commit b2e21f8 built clean with checkpoints equal to signoff-9; make eco gave an ECO 6_final.odb and 6_final.def equal to signoff-10 and a GDS equal but for date stamps
 signoff-10r,aa88366,release sign-off,13.0,0,7.8,0,0,7486.6,55014,signoff run --release on both signoff-10 layouts: base SIGNOFF PASS 28 passed and ECO SIGNOFF PASS 29 passed; record 19 of 19 each
 bench-b-1,1d9f726,bench on pre-B RTL,,,,,,,,revision B bench on the RTL of bc62179 (no REVISION): design 12 runs; bench 10 of 16 items; workload 425.2 M updates/s and 450.05 at 1.111 ns with 0 lost cycles; latency 14; random params indirect reset revision fail on the ERROR at 0x008; new checks seen failing on injected faults
+bench-b-2,97c2309,bench on revision B RTL,,,,,,,,revision B bench on the rebuilt beat buffer (dc9e1c8) and REVISION (0740dea): bench 16 of 16 items; workload 425.2 M updates/s and 450.05 at 1.111 ns with 0 lost cycles; latency 14; coverage lines 99.7% branches 99.2%; mutants 28 of 30 and 19 of 20; four-state rtl pass and 4 of 4 planted faults caught
