@@ -380,17 +380,16 @@ Update rate at 1.176 ns               425.2 M updates/s, 3,000 updates in 5,998 
 Update rate at 1.111 ns               450.05 M updates/s (450 required)
 Lost cycles in the workload           0 at both periods
 Event latency                         13 to 14 cycles
-Events taken while ``rate_ready``     41 in each of the four holds of ``ready``
-was held low
+Events taken with ``rate_ready`` low  41 in each of the four holds of ``ready``
 Coverage, lines and branches          99.7% and 99.2%
 Mutants, all and control              28 of 30 and 19 of 20, with the three survivors above
 ====================================  ========================================================
 
-Each new check was seen to fail once on a bad input, none of which is committed: a beat
-dropped or taken twice by the checker, the first command after a core reset left uncounted,
-a hold too short to fill the buffers, ``rate_ready`` low for one cycle in the workload, a
-minimum rate of 451, a model that expects 0x000000B1, and for the four-state simulation the
-planted faults in ``tests/cases/fourstate``.
+Each new check of the bench was seen to fail once on a bad input, none of which is
+committed: a beat dropped or taken twice by the checker, the first command after a core reset
+left uncounted, a hold too short to fill the buffers, ``rate_ready`` low for one cycle in the
+workload, a minimum rate of 451, and a model that expects 0x000000B1. The four-state check
+fails on the planted faults in ``tests/cases/fourstate``, which CI runs.
 
 5. Limits
 =========
