@@ -47,16 +47,17 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=latency",
+      "+test=workload +core_period_ns=1.111 +min_update_rate_mps=450",
+      "+test=latency,bypass,split",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=split",
-      "+test=membership",
-      "+test=bypass",
+      "+test=membership,leave",
       "+test=scanner",
       "+test=params",
       "+test=indirect",
-      "+test=reset"
+      "+test=reset",
+      "+test=revision",
+      "+test=ready"
     ]
   },
   "spec": "doc/plan.rst",
