@@ -514,3 +514,21 @@ Scan chains                 Before stitching every SI tied low, after it nine ch
                             ``scan_in[k]`` to ``scan_out[k]``, every scan flop but the spares on
                             one, within 10%
 ==========================  =====================================================================
+
+9.1 Pins and outline of release 1.2
+-----------------------------------
+
+Every pin must stay at its release 1.2 place and layer, and the die at 151.47 x 201.96 um.
+``tests/cases/pins/release_1_2_pins.txt`` lists the die area and every pin shape of release
+1.2 (commit 9b12b39, run signoff-9), read from its ``6_final.def`` by
+``scripts/pin_list.tcl``: name, direction, use, layer, absolute rectangle, place and
+orientation, in DEF units. ``make check-pins`` compares the final DEF (or ``CHECK_DEF``) with
+the list and fails on a missing, added or changed pin, which it names, or on a changed die
+area. It runs with the own checks of sign-off. ``make test-check-pins`` runs in CI on the DEF
+of the global placement, since the pins and the die are set at the floorplan. That DEF must
+pass, and three copies of it must fail: one with ``ahb_hsel`` moved 0.192 um, one with
+``bus_in_data[5]`` on M4 instead of M6, and one with the die a row taller.
+
+The check passed on the release 1.2 final DEF and on the DEF of its global placement
+(2,534 pins, 2,567 shapes), and each of the three copies of either failed with the planted
+pin or the outline named.

@@ -49,7 +49,7 @@ test-fourstate:
 test-scanshift:
 	bash tests/scanshift/run.sh selftest
 
-own-faults: test-restricted-lib test-audit test-check-floorplan test-fourstate test-scanshift
+own-faults: test-restricted-lib test-audit test-check-floorplan test-check-pins test-fourstate test-scanshift
 
 # ------------------------------------------------------------------
 # Constraints and taps on the placed design
@@ -87,7 +87,7 @@ SIGNOFF_RECORD ?=
 signoff-run:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(NUM_THREADS) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/$(DESIGN)
 
-own-signoff: fourstate fourstate-netlist fourstate-final scanshift audit check-floorplan clock-report hold-report corridor-report \
+own-signoff: fourstate fourstate-netlist fourstate-final scanshift audit check-floorplan check-pins clock-report hold-report corridor-report \
              hold-loss spare-report test-spare-report
 
 signoff: finish views power-sources signoff-run own-signoff

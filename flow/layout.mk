@@ -9,7 +9,7 @@ CHECK_ODB      ?= $(DESIGN_DIR)/3_place.odb
 LAYOUT_SETUP   := flow/openroad_setup.tcl $(LIB_DIR)/contents.sha256
 
 .PHONY: floorplan pdn place-global spares place ci-place check-floorplan test-check-floorplan layout-images final-image \
-        spare-report test-spare-report
+        spare-report test-spare-report check-pins test-check-pins
 
 # Runs one OpenROAD stage script, keeps its log and its time.
 # Arguments: script, log name, environment
@@ -118,6 +118,46 @@ test-check-floorplan: $(DESIGN_DIR)/3_1_place_gp.odb
 	@grep "FAIL" $(LOG_DIR)/test_check_floorplan.log || \
 	    { tail -5 $(LOG_DIR)/test_check_floorplan.log; echo "test-check-floorplan: FAIL, the check stopped without a verdict"; exit 1; }
 	@echo "test-check-floorplan: PASS, the planted placement was rejected"
+
+# ------------------------------------------------------------------
+# Pins and outline
+# ------------------------------------------------------------------
+
+# Every pin at its release 1.2 place and layer, and the same die area
+PIN_LIST  := tests/cases/pins/release_1_2_pins.txt
+CHECK_DEF ?= $(DESIGN_DIR)/6_final.def
+
+check-pins: $(CHECK_DEF)
+	@mkdir -p $(LOG_DIR)
+	$(TCLSH) scripts/pin_list.tcl check $< $(PIN_LIST) 2>&1 | tee $(LOG_DIR)/check_pins.log; exit $${PIPESTATUS[0]}
+
+# The test reads the DEF of the global placement, which CI builds. Pins
+# and die area are set at the floorplan and never change after it.
+PINS_TEST_DEF    ?= $(DESIGN_DIR)/3_1_place_gp.def
+PINS_PLANTED_DIR := $(DESIGN_DIR)/tests/check_pins
+
+$(DESIGN_DIR)/3_1_place_gp.def: $(DESIGN_DIR)/3_1_place_gp.odb
+	@mkdir -p $(LOG_DIR)
+	@DEF_ODB=$< DEF_OUT=$@ $(OPENROAD) -no_init -no_splash -exit tests/cases/check_pins/write_def.tcl \
+	    > $(LOG_DIR)/3_1_place_gp_def.log 2>&1 || { tail -20 $(LOG_DIR)/3_1_place_gp_def.log; exit 1; }
+
+# The layout's own DEF must pass, and copies with ahb_hsel moved, bus bit 5
+# on M4 instead of M6 and the die one row taller must each fail on it
+test-check-pins: $(PINS_TEST_DEF)
+	@mkdir -p $(PINS_PLANTED_DIR) $(LOG_DIR)
+	@$(TCLSH) scripts/pin_list.tcl check $< $(PIN_LIST) > $(LOG_DIR)/test_check_pins_own.log 2>&1 || \
+	    { cat $(LOG_DIR)/test_check_pins_own.log; echo "test-check-pins: FAIL, the layout's own DEF was rejected"; exit 1; }
+	@$(TCLSH) tests/cases/check_pins/plant_pins.tcl $< $(PINS_PLANTED_DIR)/moved.def $(PINS_PLANTED_DIR)/layer.def \
+	    $(PINS_PLANTED_DIR)/outline.def > $(LOG_DIR)/test_check_pins_plant.log 2>&1 || \
+	    { tail -20 $(LOG_DIR)/test_check_pins_plant.log; exit 1; }
+	@for case in moved:'DIFF  ahb_hsel at' layer:'DIFF  bus_in_data\[5\] layer M4, list M6' outline:'FAIL  outline'; do \
+	    name=$${case%%:*}; verdict=$${case#*:}; log=$(LOG_DIR)/test_check_pins_$$name.log; \
+	    if $(TCLSH) scripts/pin_list.tcl check $(PINS_PLANTED_DIR)/$$name.def $(PIN_LIST) > $$log 2>&1; then \
+	        cat $$log; echo "test-check-pins: FAIL, the $$name copy passed"; exit 1; fi; \
+	    grep -q "$$verdict" $$log || \
+	        { tail -5 $$log; echo "test-check-pins: FAIL, the $$name copy was not rejected as such"; exit 1; }; \
+	done
+	@echo "test-check-pins: PASS, the own DEF passed, the moved pin, the changed layer and the taller die were rejected"
 
 # ------------------------------------------------------------------
 # Spare cells
