@@ -26,7 +26,7 @@ endef
 # Floorplan
 # ------------------------------------------------------------------
 
-floorplan_INPUTS   := $(LAYOUT_SETUP) flow/floorplan.tcl flow/scan_swap.tcl $(DESIGN_DIR)/1_synth.v
+floorplan_INPUTS   := $(LAYOUT_SETUP) flow/floorplan.tcl flow/scan_swap.tcl flow/spare_plan.tcl $(DESIGN_DIR)/1_synth.v
 floorplan_SETTINGS := $(LAYOUT_THREADS) | $(CORE_PERIOD_PS)
 $(eval $(call stage,floorplan))
 

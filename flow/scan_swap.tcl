@@ -123,7 +123,20 @@ foreach inst [$block getInsts] {
 # SI ties
 # ------------------------------------------------------------------
 
+# The split would replace each revision tie by a new cell named after its
+# load, so they are dont_touch for it alone. The power grid stage connects
+# no supply pin of a dont_touch cell, hence the reset afterwards.
+source flow/spare_plan.tcl
+set revision_cells [revision_ties $block]
+foreach inst $revision_cells {
+    $inst setDoNotTouch 1
+}
+
 repair_tie_fanout -separation 0.5 [lindex [get_lib_pins */TIELOx1_ASAP7_75t_R/L] 0]
+
+foreach inst $revision_cells {
+    $inst setDoNotTouch 0
+}
 
 # ------------------------------------------------------------------
 # Result
@@ -131,6 +144,7 @@ repair_tie_fanout -separation 0.5 [lindex [get_lib_pins */TIELOx1_ASAP7_75t_R/L]
 
 puts "scan_swap: $swapped flops swapped ($first_ranked raised to x3, $inverted behind a D inverter)"
 puts "scan_swap: [llength $skipped] synchronizer stages kept"
+puts "scan_swap: [llength $revision_cells] revision tie cells kept whole"
 foreach name [lsort $skipped] {
     puts "scan_swap:   $name"
 }

@@ -100,3 +100,24 @@ proc spare_islands {block} {
     }
     return $islands
 }
+
+# Tie cells of the revision register, one for each bit, found by master
+# and name. They are not spares. A trial on a netlist without them sets
+# REVISION_TIE_PATTERN to pick eight other tie cells.
+set revision_pattern {*g_revision_bit*u_tie*u_cell*}
+if {[info exists ::env(REVISION_TIE_PATTERN)]} {
+    set revision_pattern $::env(REVISION_TIE_PATTERN)
+}
+set revision_count 8
+
+proc revision_ties {block} {
+    set ties [dict create]
+    foreach inst [$block getInsts] {
+        set name [string map {\\ ""} [$inst getName]]
+        if {[regexp {^TIE(HI|LO)} [[$inst getMaster] getName]] && [string match $::revision_pattern $name]
+                && ![string match spare_* $name]} {
+            dict set ties $name $inst
+        }
+    }
+    return [lmap name [lsort -dictionary [dict keys $ties]] {dict get $ties $name}]
+}

@@ -152,9 +152,10 @@ foreach inst [$block getInsts] {
     }
 }
 
-set counts     [dict create]
-set held_cells {}
-set held_nets  {}
+set counts       [dict create]
+set island_cells [dict create]
+set held_cells   {}
+set held_nets    {}
 foreach island $islands {
     lassign $island label region kind centre_x centre_y
     lassign [dict get $regions $region] left right
@@ -217,6 +218,94 @@ foreach island $islands {
         dict incr counts [$master getName]
     }
     lappend held_nets {*}[dict values $tie_nets]
+    dict set island_cells $label $members
+}
+
+# ------------------------------------------------------------------
+# Revision ties
+# ------------------------------------------------------------------
+
+# Each bit of the revision register has its own tie cell. They stand
+# beside the island nearest the centre of their loads, so that a later
+# revision in the metal layers moves a bit's net to that island's tie
+# of the other value.
+set revision_cells [revision_ties $block]
+if {[llength $revision_cells] != $revision_count} {
+    error "spares: [llength $revision_cells] revision tie cells match $revision_pattern, $revision_count expected"
+}
+
+proc cell_centre {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Centre of the loads
+set load_x 0.0
+set load_y 0.0
+set loads  0
+foreach inst $revision_cells {
+    set net NULL
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set net [$iterm getNet]
+        }
+    }
+    if {$net eq "NULL"} {
+        error "spares: revision tie cell [$inst getName] drives no net"
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [cell_centre [$iterm getInst]] x y
+            set load_x [expr {$load_x + $x}]
+            set load_y [expr {$load_y + $y}]
+            incr loads
+        }
+    }
+}
+if {$loads == 0} {
+    error "spares: the revision tie cells drive no load"
+}
+set load_x [expr {round($load_x / $loads)}]
+set load_y [expr {round($load_y / $loads)}]
+
+# Nearest island, by the centre of its placed cells
+set revision_island {}
+foreach island $islands {
+    lassign $island label region kind
+    set sum_x 0
+    set sum_y 0
+    set cells [dict get $island_cells $label]
+    foreach inst $cells {
+        lassign [cell_centre $inst] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    set centre_x [expr {$sum_x / [llength $cells]}]
+    set centre_y [expr {$sum_y / [llength $cells]}]
+    set distance [expr {abs($centre_x - $load_x) + abs($centre_y - $load_y)}]
+    if {![llength $revision_island] || $distance < [lindex $revision_island 0]} {
+        set revision_island [list $distance $label $region $kind $centre_x $centre_y]
+    }
+}
+lassign $revision_island distance label region kind centre_x centre_y
+lassign [dict get $regions $region] left right
+puts [format "spares: revision ties beside island %s, %.1f um from the centre of their %d loads at (%.1f, %.1f)" \
+          $label [expr {$distance / double($dbu)}] $loads [expr {$load_x / double($dbu)}] [expr {$load_y / double($dbu)}]]
+
+# Free sites next to the island's cells
+foreach inst $revision_cells {
+    set width [[$inst getMaster] getWidth]
+    lassign [nearest_site $width $centre_x $centre_y [dict get $window $kind] $left $right] x y orientation
+    $inst setOrient $orientation
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    occupy $y $x [expr {$x + $width}]
+    lappend held_cells $inst
+    dict unset before [$inst getName]
+    lassign [cell_centre $inst] x y
+    puts [format "spares:   %-44s %-20s (%.2f, %.2f), %.2f um from the island centre" \
+              [string map {\\ ""} [$inst getName]] [[$inst getMaster] getName] [expr {$x / double($dbu)}] \
+              [expr {$y / double($dbu)}] [expr {(abs($x - $centre_x) + abs($y - $centre_y)) / double($dbu)}]]
 }
 
 # ------------------------------------------------------------------
@@ -231,8 +320,8 @@ foreach net {VDD VSS} {
     check_power_grid -net $net
 }
 
-# Spare gates, ties and tie nets are dont_touch, flops are not: a
-# dont_touch flop cannot join the clock tree (ODB-0370). The supply
+# Spare gates, ties, tie nets and revision ties are dont_touch, flops are
+# not: a dont_touch flop cannot join the clock tree (ODB-0370). The supply
 # connection skips dont_touch cells, so it comes first.
 foreach inst $held_cells {
     $inst setDoNotTouch 1
