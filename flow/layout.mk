@@ -178,7 +178,8 @@ spare-report: $(SPARE_ODB)
 
 # Copies of the placed database that the report must reject: one without
 # island i07, one with a used spare's input open and another's output on
-# a driven net
+# a driven net, and one with a revision tie moved off its island and
+# another removed
 SPARE_PLANTED_DIR := $(DESIGN_DIR)/tests/spare_report
 
 test-spare-report: $(DESIGN_DIR)/3_place.odb
@@ -204,6 +205,17 @@ test-spare-report: $(DESIGN_DIR)/3_place.odb
 	    grep -q "PASS  islands" $(LOG_DIR)/test_spare_report_use.log || \
 	    { grep "^spare_report: [PF]" $(LOG_DIR)/test_spare_report_use.log; echo "test-spare-report: FAIL, the faulty use was not rejected as such"; exit 1; }
 	@echo "test-spare-report: PASS, the open input and the second driver were rejected, the used spares counted as present"
+	@PLANT_FROM=$< PLANT_TO=$(SPARE_PLANTED_DIR)/revision.odb \
+	    $(OPENROAD) -no_init -no_splash -exit tests/cases/spare_report/plant_revision.tcl \
+	    > $(LOG_DIR)/test_spare_report_revision_plant.log 2>&1 || { tail -20 $(LOG_DIR)/test_spare_report_revision_plant.log; exit 1; }
+	@if SPARE_ODB=$(SPARE_PLANTED_DIR)/revision.odb $(OPENROAD) -no_init -no_splash -exit scripts/spare_report.tcl \
+	        > $(LOG_DIR)/test_spare_report_revision.log 2>&1; then \
+	    cat $(LOG_DIR)/test_spare_report_revision.log; \
+	    echo "test-spare-report: FAIL, the displaced revision ties passed"; exit 1; fi
+	@grep "FAIL  revision" $(LOG_DIR)/test_spare_report_revision.log | grep "um from" | grep -q "7 of 8 found" && \
+	    grep -q "PASS  islands" $(LOG_DIR)/test_spare_report_revision.log && grep -q "PASS  used" $(LOG_DIR)/test_spare_report_revision.log || \
+	    { grep "^spare_report: [PF]" $(LOG_DIR)/test_spare_report_revision.log; echo "test-spare-report: FAIL, the displaced revision ties were not rejected as such"; exit 1; }
+	@echo "test-spare-report: PASS, the revision tie 12 um off its island and the missing one were rejected, no spare counted as used"
 
 # ------------------------------------------------------------------
 # Pictures

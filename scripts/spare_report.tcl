@@ -253,6 +253,7 @@ puts "spare_report: islands, free sites within $free_radius um of each centre in
 puts "spare_report: $header"
 
 set centres {}
+set island_centres [dict create]
 set incomplete {}
 set left_counts [dict create]
 set used_spares {}
@@ -317,6 +318,7 @@ foreach island $planned {
 
     set centre_x [expr {round($sum_x / [llength $insts])}]
     set centre_y [expr {round($sum_y / [llength $insts])}]
+    dict set island_centres $label [list $centre_x $centre_y]
     set radius 0
     foreach inst $insts {
         lassign [centre $inst] x y
@@ -468,6 +470,97 @@ foreach inst [$block getInsts] {
 }
 
 # ------------------------------------------------------------------
+# Revision ties
+# ------------------------------------------------------------------
+
+# Each revision tie stands within 10 um of its island's centre, so that a
+# later revision can move the bit's net to the island's spare tie of the
+# other value with a short M2 to M3 wire
+set revision_limit 10.0
+
+# Layers of a net's routing, from its wire
+proc wire_layers {net} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return unrouted
+    }
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set layers {}
+    while {[$decoder next] != $::odb::dbWireDecoder_END_DECODE} {
+        lappend layers [[$decoder getLayer] getName]
+    }
+    return [join [lsort -dictionary -unique $layers] ,]
+}
+
+# Layer of an output pin and the number of its preferred access points
+proc pin_access {iterm} {
+    set layers {}
+    foreach mpin [[$iterm getMTerm] getMPins] {
+        foreach box [$mpin getGeometry] {
+            lappend layers [[$box getTechLayer] getName]
+        }
+    }
+    return "[join [lsort -unique $layers] ,]/[llength [$iterm getPrefAccessPoints]]"
+}
+
+set revision_cells [revision_ties $block]
+set revision_faults {}
+set revision_largest 0.0
+puts "spare_report: revision ties matching $revision_pattern, [llength $revision_cells] found"
+puts [format "spare_report: %-44s %-6s %-6s %8s %-18s %8s %-10s %-12s %s" \
+          cell value island distance other_tie distance pin/access net_layers net]
+foreach inst $revision_cells {
+    set name  [plain_name $inst]
+    set value [expr {[string match TIEHI* [[$inst getMaster] getName]] ? "high" : "low"}]
+    lassign [centre $inst] x y
+
+    set island ""
+    dict for {label centre} $island_centres {
+        lassign $centre island_x island_y
+        set distance [expr {abs($x - $island_x) + abs($y - $island_y)}]
+        if {$island eq "" || $distance < $nearest} {
+            set island  $label
+            set nearest $distance
+        }
+    }
+    if {$island eq ""} {
+        lappend revision_faults "$name no island"
+        continue
+    }
+    set nearest [microns $nearest]
+    set revision_largest [expr {max($revision_largest, $nearest)}]
+    if {$nearest > $revision_limit} {
+        lappend revision_faults [format "%s %.1f um from %s" $name $nearest $island]
+    }
+
+    set other_name [expr {$value eq "high" ? "spare_${island}_tielo" : "spare_${island}_tiehi"}]
+    set other [$block findInst $other_name]
+    if {$other eq "NULL"} {
+        lappend revision_faults "$name without $other_name"
+        set other_distance -
+    } else {
+        lassign [centre $other] other_x other_y
+        set other_distance [format %.2f [microns [expr {abs($x - $other_x) + abs($y - $other_y)}]]]
+    }
+
+    set output ""
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set output $iterm
+        }
+    }
+    set net [$output getNet]
+    set net_name [expr {$net eq "NULL" ? "-" : "[plain_name $net] ([expr {[llength [$net getITerms]] - 1}] loads)"}]
+    set layers   [expr {$net eq "NULL" ? "-" : [wire_layers $net]}]
+    puts [format "spare_report: %-44s %-6s %-6s %8.2f %-18s %8s %-10s %-12s %s" \
+              $name $value $island $nearest $other_name $other_distance [pin_access $output] $layers $net_name]
+}
+if {[llength $revision_cells] != $revision_count} {
+    lappend revision_faults "[llength $revision_cells] of $revision_count found"
+}
+
+# ------------------------------------------------------------------
 # Verdict
 # ------------------------------------------------------------------
 
@@ -487,6 +580,12 @@ lassign $farthest distance name x y
 result [expr {[llength $centres] > 0 && [microns $distance] <= $distance_limit}] distance \
     [format "largest %.1f um against %.1f um, from %s at (%.1f, %.1f)" \
          [microns $distance] $distance_limit $name [microns $x] [microns $y]]
+
+result [expr {[llength $revision_faults] == 0}] revision \
+    [expr {[llength $revision_faults]
+           ? "[llength $revision_faults] faults: [join [lrange $revision_faults 0 3] {, }]"
+           : [format "%d of %d found, largest %.1f um from an island against %.1f um" \
+                  [llength $revision_cells] $revision_count $revision_largest $revision_limit]}]
 
 if {$failures} {
     puts "spare_report: FAIL, $failures checks missed"
