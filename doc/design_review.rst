@@ -202,7 +202,7 @@ give.
        only the counter moves.
      - Serious
      - None in the layout, since the change leaves the ID register and every other register
-       as they are. The integration notes (section 10) state that software for revision 1.3
+       as they are. The integration notes (section 11) state that software for revision 1.3
        must give every leave its record, and how the revision is told apart. A readable
        revision mark is listed for a later revision.
      - Runs ``random`` and ``reset``, whose leaves carry a wrong record in 25% of cases, and

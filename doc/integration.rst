@@ -308,7 +308,79 @@ The netlist view holds every spare cell with its master, and the netlist with su
 spare and decap cell. ``make check-views`` compares both with the final database and fails
 on a missing or changed cell.
 
-10. Revision 1.3
+10. Revision register
+=====================
+
+Revision B (release 1.4) adds a read-only register that gives the revision of the layout.
+Software reads it with a word read at bring-up. The ID register keeps its value.
+
+========  ==========  ======  ==========================================  ==========
+Address   Name        Access  Fields                                      Value
+========  ==========  ======  ==========================================  ==========
+0x008     REVISION    RO      [7:0] layout revision, [31:8] read 0        0x000000B0
+========  ==========  ======  ==========================================  ==========
+
+The same read gives the results below on the releases of the block. Releases 1.0 to 1.3
+have no register at 0x008, so the read gets the two-cycle ERROR response of the access rules
+and changes nothing. Those releases are told apart by the probe of section 11.1.
+
+====================================  ======================================
+Release                               Read of 0x008
+====================================  ======================================
+1.0, 1.1, 1.2 and 1.3                 ERROR response
+1.4 (revision B)                      0x000000B0
+Metal-only revision of revision B     0xB0 with the changed bits inverted
+====================================  ======================================
+
+10.1 Tie cells
+--------------
+
+Each bit of the register is driven by a tie cell of its own, ``TIEHIx1_ASAP7_75t_R`` for a
+bit that reads 1 and ``TIELOx1_ASAP7_75t_R`` for a bit that reads 0. The cell of bit ``i`` is
+``u_ahb_regs.g_revision_bit[i].u_tie.u_cell``, and its output net goes to the read logic of
+the register block alone. The cells of the value 0xB0 are listed below.
+
+=====  =====  ===========
+Bit    Value  Cell
+=====  =====  ===========
+7      1      ``TIEHIx1``
+6      0      ``TIELOx1``
+5      1      ``TIEHIx1``
+4      1      ``TIEHIx1``
+3      0      ``TIELOx1``
+2      0      ``TIELOx1``
+1      0      ``TIELOx1``
+0      0      ``TIELOx1``
+=====  =====  ===========
+
+The eight cells stand in free sites beside one spare island, the island nearest the centre of
+their loads, and are FIRM and dont_touch, so that no repair or resizing moves, replaces or
+removes them. They are not spares and count in none of the spare figures of section 9.
+``make spare-report`` names their island and gives, for each cell, its distance from the
+island's centre (at most 10 um), its distance from the island's spare tie of the other
+value, its pin layer and the layers of its routed net.
+
+10.2 Changing a bit in the metal layers
+---------------------------------------
+
+A metal-only revision inverts a bit by moving the load pin of the bit's net from the bit's
+own tie cell to the island's spare tie of the other value. For bit ``i`` of island ``iNN``
+the steps are as follows.
+
+1. Clear dont_touch on the spare tie net, ``spare_iNN_tie_high`` for a bit that reads 0 and
+   ``spare_iNN_tie_low`` for a bit that reads 1.
+2. Disconnect the read-logic pin from the net of ``u_ahb_regs.g_revision_bit[i].u_tie.u_cell``
+   and connect it to that spare tie net. The bit's own tie cell stays in place with its
+   output open.
+3. Route the changed net again while every other net is held, and set dont_touch on the
+   spare tie net again.
+
+Both tie pins are M1 shapes, reached through VIA12. The wire from the read logic keeps its
+path and only its end at the island changes, so the change redraws VIA12, M2, VIA23 and M3
+within a few microns of the island. No cell is added, removed or moved, and M1, the layers
+below it and M4 to M9 keep their shapes. Changing bit 0, for example, gives the value 0xB1.
+
+11. Revision 1.3
 ================
 
 Revision 1.3 rejects a leave whose record field differs from the record that the QP map
@@ -316,7 +388,7 @@ names for its QP (interface specification, section 3.2). It is a change in the m
 alone on the release 1.2 layout, made from spare cells. Every base cell, the pins, the
 outline, the clock tree and the M6 to M9 shapes are those of release 1.2.
 
-10.1 Telling the revisions apart
+11.1 Telling the revisions apart
 --------------------------------
 
 The ID register reads ``0x43435231`` in both revisions, and no other register differs. The
@@ -336,7 +408,7 @@ On revision 1.3 ``rejected_commands`` has risen by one and the QP-map entry of q
 r, so a leave with record field r then removes q. On the base revision the counter is
 unchanged and q is no longer mapped.
 
-10.2 Spares used
+11.2 Spares used
 ----------------
 
 The table below lists the spare cells that the change connects. Every other spare keeps its
@@ -364,7 +436,7 @@ spare_i13_and4_2   AND4x1   i13     61.37, 151.60  ``eco_leave_member``
 spare_i13_inv_1    INVx1    i13     61.64, 150.25  ``eco_leave_refused``
 =================  =======  ======  =============  =========================
 
-10.3 Build and views
+11.3 Build and views
 --------------------
 
 ``make eco`` applies the patches in ``eco/`` to a copy of the RTL and testbench, synthesises
@@ -375,7 +447,7 @@ is held. It then writes the database, DEF and GDS of the revision under
 ``build/samtsel_ccr_eco``, and the views of section 1 under ``build/samtsel_ccr_eco/views``
 with the same file names. ``make check-views`` holds them to the ECO database.
 
-11. Estimates and open items
+12. Estimates and open items
 ============================
 
 Every macro has only a typical Liberty view, so its timing carries a 10% derate at every

@@ -155,7 +155,7 @@ outcome of a command from the QP-map entry of its QP and from the counter word o
 command has run. The block has no status of a single command.
 
 Joins, QP-map reads, the rate engine and the ports are the same in both revisions. The
-integration notes, section 10, say how software tells the revisions apart.
+integration notes, section 11, say how software tells the revisions apart.
 
 3.3 Rate beat
 -------------

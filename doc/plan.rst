@@ -667,4 +667,4 @@ The touched nets, 20 base nets, 16 new nets and the four tie nets of the two isl
 routed again on M2 to M5 alone, while every other net is held as it was. M6 to M9 and their
 vias keep their shapes, so the corridor, the clock trunks and the supply straps are those of
 release 1.2. The ECO script, its steps and the sign-off of the revision are given in the
-integration notes, section 10.
+integration notes, section 11.

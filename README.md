@@ -61,7 +61,7 @@ engine and the ports are unchanged. The RTL (frozen at ee28165), the testbench, 
 models and the flow scripts that build release 1.2 stay as they are. The RTL and testbench
 changes are patches in `eco/` that make applies to a copy, and `eco/leave_record.tcl`
 rewires spare cells on the release 1.2 `6_final.odb` (specification, section 11;
-integration notes, section 10).
+integration notes, section 11).
 
 `make signoff` on a clean checkout, with `signoff/pending` empty (run signoff-10), rebuilt
 the base layout with every checkpoint equal to that of release 1.2 (signoff-9) and ended
@@ -120,7 +120,7 @@ Open:
   nets out of global routing and repairing slew after the last global route, changes the
   base and is listed for a later release.
 - No register tells the revisions apart (design review E1). The integration notes, section
-  10.1, give a probe, and a readable revision mark is listed for a later revision.
+  11.1, give a probe, and a readable revision mark is listed for a later revision.
 - Four mutants of the second draw survive: two change loads of clock-gated registers that
   no output can see, one needs 2^27 reserved events, and one shifts the slot phase, which the
   specification leaves free (`runs/bench-eco-3.rst`).
