@@ -473,6 +473,8 @@ Islands     An island of the plan is missing, or lacks a planned cell that is le
 Used        A used spare has an input open, or its output shares a net with another driver
 Distance    A placed logic cell (not fill, tap, tie, spare or macro) lies more than 55 um from
             the centre of the nearest island with a gate or flop left
+Revision    Fewer or more than eight revision ties, or one more than 10 um from the centre of
+            its nearest island (section 8.7)
 ==========  ===================================================================================
 
 A used spare whose output drives a net while one of its inputs is still on a tie net gets a
@@ -486,8 +488,46 @@ all 714 left and the largest distance 32.6 um, from a hold buffer at the north e
 channel 1. ``make test-spare-report`` makes two copies of the placed database that the report
 must reject. One lacks island i07. In the other an ``XNOR2x1`` of i07 has input A open and
 drives a new net, and a ``NAND2x1`` of i07 drives the net of input port ``evt_valid``, so the
-used check must fail on both while the islands check passes. Both targets run with the own
-checks of sign-off.
+used check must fail on both while the islands check passes. A third copy has one revision
+tie moved 12 um north and another removed, and the revision check must fail on both while
+the islands and used checks pass. Both targets run with the own checks of sign-off.
+
+8.7 Revision ties
+-----------------
+
+The eight tie cells of the revision register (integration notes, section 10) are found by
+master (``TIEHI*`` or ``TIELO*``) and by name (``*g_revision_bit*u_tie*u_cell*``), and the
+spare stage stops unless exactly eight match. After the islands are set, the stage takes the
+centre of the ties' loads at global placement, picks the island whose placed cells centre
+nearest to it, and puts the eight ties in the free sites nearest that island's centre, with
+the search of section 8.4. They are FIRM and dont_touch like the spare gates, and the
+legalizer moves the movable cells under them. The stage prints the island and each tie's
+place and distance.
+
+Two tie splits run before the chains are stitched, one at the floorplan for the scan inputs
+and one at the scan stage for every tie. A split gives each load a new tie named after the
+load and removes the old one, so the floorplan stage sets dont_touch on the revision ties for
+its split alone, and the spare stage sets it for good. The supply connection of the power
+grid stage skips dont_touch cells, which is why the floorplan stage clears it again.
+
+The RTL with the register is not yet built. Release 1.2's own databases hold no revision
+ties, so on them the spare stage stops and the revision check of the report fails. Run
+revtie-1 therefore tried the placement on release 1.2's global placement, with eight ties of
+the command buffer's macro pins standing in for the revision ties (``REVISION_TIE_PATTERN``).
+Its figures are given below.
+
+====================================  ================================================================================
+Figure                                revtie-1
+====================================  ================================================================================
+Ties and their loads                  8 ``TIELOx1``, one macro pin each, loads centred at (59.4, 186.8) um
+Island chosen                         i15, 9.7 um from the centre of the loads
+Distance from the island centre       1.31 to 1.42 um
+Distance to the spare ``TIEHIx1``     0.16 to 2.00 um
+Spares                                714 in 26 islands, every island complete, none used
+Cells moved by the legalizer          645, 376.8 um in all, largest 1.94 um (644, 373.7 um, 1.94 um without the ties)
+Placement summary                     equal to that of release 1.2, setup +35.4 ps at SS
+Scan stage                            the eight ties kept whole, chain lengths as in release 1.2
+====================================  ================================================================================
 
 9. Floorplan check
 ==================

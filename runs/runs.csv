@@ -72,3 +72,4 @@ function-eco-3,9a925e8,ECO bench coverage and mutants,,,,,,,,make eco-function o
 signoff-10,aa88366,whole sign-off,13.0,0,7.8,0,0,7486.6,55014,release 1.3 clean build: base checkpoints to 6_final.odb and 6_final.def equal to signoff-9 and SIGNOFF PASS 27 passed; ECO of 16 spares and 40 rerouted nets SIGNOFF PASS 28 passed with frozen 14 of 14 and 0 cells added removed moved or resized; every own check passes on both; make restarted once after detailed routing for the ECO recipe fix of 0c0ebe9
 signoff-10b,0c0ebe9,ECO,,,,0,0,,,second build: base of commit b2e21f8 built clean with checkpoints equal to signoff-9; make eco gave an ECO 6_final.odb and 6_final.def equal to signoff-10 and a GDS equal but for date stamps
 signoff-10r,aa88366,release sign-off,13.0,0,7.8,0,0,7486.6,55014,signoff run --release on both signoff-10 layouts: base SIGNOFF PASS 28 passed and ECO SIGNOFF PASS 29 passed; record 19 of 19 each
+revtie-1,700ae53,scan,35.4,0,,,,,47487,trial on the signoff-9 global placement with eight command-buffer ties as revision ties: island i15 at 1.31 to 1.42 um; 645 cells moved (644 without); placed timing and chains as in signoff-9
