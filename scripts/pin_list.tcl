@@ -195,10 +195,16 @@ lassign [read_def $def_path] units die pins
 
 # List
 if {$mode eq "write"} {
-    set note [expr {[info exists ::env(PIN_LIST_SOURCE)] ? $::env(PIN_LIST_SOURCE) : "read from $def_path"}]
+    set note "read from $def_path"
+    set command "tclsh scripts/pin_list.tcl write $def_path $list_path"
+    if {[info exists ::env(PIN_LIST_SOURCE)]} {
+        set note $::env(PIN_LIST_SOURCE)
+        set command "PIN_LIST_SOURCE=\"$note\" tclsh scripts/pin_list.tcl write <that 6_final.def> $list_path"
+    }
     set channel [open $list_path w]
     puts $channel "# Die area and pins of samtsel_ccr, $note"
-    puts $channel "# Written by scripts/pin_list.tcl. Regenerate with: tclsh scripts/pin_list.tcl write <that 6_final.def> $list_path"
+    puts $channel "# Written by scripts/pin_list.tcl. Regenerate with"
+    puts $channel "# $command"
     puts $channel "# DEF units. Rectangles are absolute, place and orientation as the DEF gives them."
     puts $channel "# pin NAME DIRECTION USE PORT LAYER XL YL XH YH X Y ORIENTATION"
     puts $channel "units $units"

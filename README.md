@@ -276,7 +276,8 @@ builds of the same commit give the same databases.
 | `make signoff` | Everything from a clean checkout to GDS, the whole `signoff run` and the project's own checks, for the base and then for the ECO revision; `SIGNOFF_RECORD=--record` renews `runs/signoff.csv` |
 | `make eco`, `make eco-signoff` | The ECO revision from the base database: patched sources, resynthesis, the ECO script, its timing of the new paths and views; then its `signoff run` and own checks |
 | `make hold-report`, `make hold-loss` | The hold buffers by stage and class, and the hold slack lost after global route against sign-off (run with `make signoff`) |
-| `make spare-report` | The spare islands by place and cell type, the spares used and left, and the largest distance from a placed logic cell to an island with spares left (run with `make signoff`) |
+| `make spare-report` | The spare islands by place and cell type, the spares used and left, the largest distance from a placed logic cell to an island with spares left, and the eight revision ties beside their island (run with `make signoff`) |
+| `make check-pins` | The die area and every pin of the final DEF (or `CHECK_DEF`) against those of release 1.2 in `tests/cases/pins/` (run with `make signoff`; `make test-check-pins` in CI) |
 
 ## Documents
 
