@@ -321,8 +321,8 @@ Address   Name        Access  Fields                                      Value
 ========  ==========  ======  ==========================================  ==========
 
 The same read gives the results below on the releases of the block. Releases 1.0 to 1.3
-have no register at 0x008, so the read gets the two-cycle ERROR response of the access rules
-and changes nothing. Those releases are told apart by the probe of section 11.1.
+have no register at 0x008, so the read gets the two-cycle ERROR response and changes nothing
+(interface specification, section 5.1). Those releases are told apart by the probe of section 11.1.
 
 ====================================  ======================================
 Release                               Read of 0x008
@@ -375,8 +375,8 @@ the steps are as follows.
 3. Route the changed net again while every other net is held, and set dont_touch on the
    spare tie net again.
 
-Both tie pins are M1 shapes, reached through VIA12. The wire from the read logic keeps its
-path and only its end at the island changes, so the change redraws VIA12, M2, VIA23 and M3
+Both tie pins are M1 shapes, reached through VIA12. The wire from the read logic can keep its
+path, with only its end at the island redrawn, so the change is in VIA12, M2, VIA23 and M3
 within a few microns of the island. No cell is added, removed or moved, and M1, the layers
 below it and M4 to M9 keep their shapes. Changing bit 0, for example, gives the value 0xB1.
 
