@@ -150,15 +150,7 @@ engine and the ports are the same in all of them. The ``REVISION`` register (sec
 tells revision B and later apart, and the integration notes, section 11, say how software
 tells the earlier releases apart.
 
-==================  ===========================================================================
-Release             A leave is rejected when
-==================  ===========================================================================
-1.0 to 1.2          the QP is a member of no record. An accepted leave removes the QP from the
-                    record that the QP map names, whatever the record field holds.
-1.3 (metal ECO)     as in revision B.
-1.4 (revision B)    as stated above.
-==================  ===========================================================================
-
+==================  ====================================================================
 3.3 Rate beat
 -------------
 

@@ -9,7 +9,7 @@ CHECK_ODB      ?= $(DESIGN_DIR)/3_place.odb
 LAYOUT_SETUP   := flow/openroad_setup.tcl $(LIB_DIR)/contents.sha256
 
 .PHONY: floorplan pdn place-global spares place ci-place check-floorplan test-check-floorplan layout-images final-image \
-        spare-report test-spare-report
+        spare-report test-spare-report check-pins test-check-pins
 
 # Runs one OpenROAD stage script, keeps its log and its time.
 # Arguments: script, log name, environment
@@ -26,7 +26,7 @@ endef
 # Floorplan
 # ------------------------------------------------------------------
 
-floorplan_INPUTS   := $(LAYOUT_SETUP) flow/floorplan.tcl flow/scan_swap.tcl $(DESIGN_DIR)/1_synth.v
+floorplan_INPUTS   := $(LAYOUT_SETUP) flow/floorplan.tcl flow/scan_swap.tcl flow/spare_plan.tcl $(DESIGN_DIR)/1_synth.v
 floorplan_SETTINGS := $(LAYOUT_THREADS) | $(CORE_PERIOD_PS)
 $(eval $(call stage,floorplan))
 
@@ -122,6 +122,46 @@ test-check-floorplan: $(DESIGN_DIR)/3_1_place_gp.odb
 	@echo "test-check-floorplan: PASS, the planted placement was rejected"
 
 # ------------------------------------------------------------------
+# Pins and outline
+# ------------------------------------------------------------------
+
+# Every pin at its release 1.2 place and layer, and the same die area
+PIN_LIST  := tests/cases/pins/release_1_2_pins.txt
+CHECK_DEF ?= $(DESIGN_DIR)/6_final.def
+
+check-pins: $(CHECK_DEF)
+	@mkdir -p $(LOG_DIR)
+	$(TCLSH) scripts/pin_list.tcl check $< $(PIN_LIST) 2>&1 | tee $(LOG_DIR)/check_pins.log; exit $${PIPESTATUS[0]}
+
+# The test reads the DEF of the global placement, which CI builds. Pins
+# and die area are set at the floorplan and never change after it.
+PINS_TEST_DEF    ?= $(DESIGN_DIR)/3_1_place_gp.def
+PINS_PLANTED_DIR := $(DESIGN_DIR)/tests/check_pins
+
+$(DESIGN_DIR)/3_1_place_gp.def: $(DESIGN_DIR)/3_1_place_gp.odb
+	@mkdir -p $(LOG_DIR)
+	@DEF_ODB=$< DEF_OUT=$@ $(OPENROAD) -no_init -no_splash -exit tests/cases/check_pins/write_def.tcl \
+	    > $(LOG_DIR)/3_1_place_gp_def.log 2>&1 || { tail -20 $(LOG_DIR)/3_1_place_gp_def.log; exit 1; }
+
+# The layout's own DEF must pass, and copies with ahb_hsel moved, bus bit 5
+# on M4 instead of M6 and the die one row taller must each fail on it
+test-check-pins: $(PINS_TEST_DEF)
+	@mkdir -p $(PINS_PLANTED_DIR) $(LOG_DIR)
+	@$(TCLSH) scripts/pin_list.tcl check $< $(PIN_LIST) > $(LOG_DIR)/test_check_pins_own.log 2>&1 || \
+	    { cat $(LOG_DIR)/test_check_pins_own.log; echo "test-check-pins: FAIL, the layout's own DEF was rejected"; exit 1; }
+	@$(TCLSH) tests/cases/check_pins/plant_pins.tcl $< $(PINS_PLANTED_DIR)/moved.def $(PINS_PLANTED_DIR)/layer.def \
+	    $(PINS_PLANTED_DIR)/outline.def > $(LOG_DIR)/test_check_pins_plant.log 2>&1 || \
+	    { tail -20 $(LOG_DIR)/test_check_pins_plant.log; exit 1; }
+	@for case in moved:'DIFF  ahb_hsel at' layer:'DIFF  bus_in_data\[5\] layer M4, list M6' outline:'FAIL  outline'; do \
+	    name=$${case%%:*}; verdict=$${case#*:}; log=$(LOG_DIR)/test_check_pins_$$name.log; \
+	    if $(TCLSH) scripts/pin_list.tcl check $(PINS_PLANTED_DIR)/$$name.def $(PIN_LIST) > $$log 2>&1; then \
+	        cat $$log; echo "test-check-pins: FAIL, the $$name copy passed"; exit 1; fi; \
+	    grep -q "$$verdict" $$log || \
+	        { tail -5 $$log; echo "test-check-pins: FAIL, the $$name copy was not rejected as such"; exit 1; }; \
+	done
+	@echo "test-check-pins: PASS, the own DEF passed, the moved pin, the changed layer and the taller die were rejected"
+
+# ------------------------------------------------------------------
 # Spare cells
 # ------------------------------------------------------------------
 
@@ -140,7 +180,8 @@ spare-report: $(SPARE_ODB)
 
 # Copies of the placed database that the report must reject: one without
 # island i07, one with a used spare's input open and another's output on
-# a driven net
+# a driven net, and one with a revision tie moved off its island and
+# another removed
 SPARE_PLANTED_DIR := $(DESIGN_DIR)/tests/spare_report
 
 test-spare-report: $(DESIGN_DIR)/3_place.odb
@@ -166,6 +207,17 @@ test-spare-report: $(DESIGN_DIR)/3_place.odb
 	    grep -q "PASS  islands" $(LOG_DIR)/test_spare_report_use.log || \
 	    { grep "^spare_report: [PF]" $(LOG_DIR)/test_spare_report_use.log; echo "test-spare-report: FAIL, the faulty use was not rejected as such"; exit 1; }
 	@echo "test-spare-report: PASS, the open input and the second driver were rejected, the used spares counted as present"
+	@PLANT_FROM=$< PLANT_TO=$(SPARE_PLANTED_DIR)/revision.odb \
+	    $(OPENROAD) -no_init -no_splash -exit tests/cases/spare_report/plant_revision.tcl \
+	    > $(LOG_DIR)/test_spare_report_revision_plant.log 2>&1 || { tail -20 $(LOG_DIR)/test_spare_report_revision_plant.log; exit 1; }
+	@if SPARE_ODB=$(SPARE_PLANTED_DIR)/revision.odb $(OPENROAD) -no_init -no_splash -exit scripts/spare_report.tcl \
+	        > $(LOG_DIR)/test_spare_report_revision.log 2>&1; then \
+	    cat $(LOG_DIR)/test_spare_report_revision.log; \
+	    echo "test-spare-report: FAIL, the displaced revision ties passed"; exit 1; fi
+	@grep "FAIL  revision" $(LOG_DIR)/test_spare_report_revision.log | grep "um from" | grep -q "7 of 8 found" && \
+	    grep -q "PASS  islands" $(LOG_DIR)/test_spare_report_revision.log && grep -q "PASS  used" $(LOG_DIR)/test_spare_report_revision.log || \
+	    { grep "^spare_report: [PF]" $(LOG_DIR)/test_spare_report_revision.log; echo "test-spare-report: FAIL, the displaced revision ties were not rejected as such"; exit 1; }
+	@echo "test-spare-report: PASS, the revision tie 12 um off its island and the missing one were rejected, no spare counted as used"
 
 # ------------------------------------------------------------------
 # Pictures

@@ -76,3 +76,4 @@ trial-1111-1,2d4cae4,placement,3.7,0,,,,,48345,make place CORE_PERIOD_PS=1111 th
 grt-10,9c5d759,global route,0.5,0,6.0,0,,,,release 1.2 tree stage repeated at 4 threads with the corridor nets out of every global route on reserved M6 tracks and a slew repair after the last route; extra iterations 3 and 3 (11 and 14); worst slew 254.4 ps (466.9); 0 ordinary nets over their limit (6); 4 nets round an end of column C (39) and no reset net (7); 908 cells added (1215); 316 s (535)
 bench-b-1,1d9f726,bench on pre-B RTL,,,,,,,,revision B bench on the RTL of bc62179 (no REVISION): design 12 runs; bench 10 of 16 items; workload 425.2 M updates/s and 450.05 at 1.111 ns with 0 lost cycles; latency 14; random params indirect reset revision fail on the ERROR at 0x008; new checks seen failing on injected faults
 bench-b-2,97c2309,bench on revision B RTL,,,,,,,,revision B bench on the rebuilt beat buffer (dc9e1c8) and REVISION (0740dea): bench 16 of 16 items; workload 425.2 M updates/s and 450.05 at 1.111 ns with 0 lost cycles; latency 14; coverage lines 99.7% branches 99.2%; mutants 28 of 30 and 19 of 20; four-state rtl pass and 4 of 4 planted faults caught
+revtie-1,700ae53,scan,35.4,0,,,,,47487,trial on the signoff-9 global placement with eight command-buffer ties as revision ties: island i15 at 1.31 to 1.42 um; 645 cells moved (644 without); placed timing and chains as in signoff-9

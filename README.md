@@ -61,7 +61,7 @@ engine and the ports are unchanged. The RTL (frozen at ee28165), the testbench, 
 models and the flow scripts that build release 1.2 stay as they are. The RTL and testbench
 changes are patches in `eco/` that make applies to a copy, and `eco/leave_record.tcl`
 rewires spare cells on the release 1.2 `6_final.odb` (specification, section 11;
-integration notes, section 10).
+integration notes, section 11).
 
 `make signoff` on a clean checkout, with `signoff/pending` empty (run signoff-10), rebuilt
 the base layout with every checkpoint equal to that of release 1.2 (signoff-9) and ended
@@ -120,7 +120,7 @@ Open:
   nets out of global routing and repairing slew after the last global route, changes the
   base and is listed for a later release.
 - No register tells the revisions apart (design review E1). The integration notes, section
-  10.1, give a probe, and a readable revision mark is listed for a later revision.
+  11.1, give a probe, and a readable revision mark is listed for a later revision.
 - Four mutants of the second draw survive: two change loads of clock-gated registers that
   no output can see, one needs 2^27 reserved events, and one shifts the slot phase, which the
   specification leaves free (`runs/bench-eco-3.rst`).
@@ -277,8 +277,9 @@ builds of the same commit give the same databases.
 | `make eco`, `make eco-signoff` | The ECO revision from the base database: patched sources, resynthesis, the ECO script, its timing of the new paths and views; then its `signoff run` and own checks |
 | `make hold-report`, `make hold-loss` | The hold buffers by stage and class, and the hold slack lost after global route against sign-off (run with `make signoff`) |
 | `make path-classes`, `make test-path-classes` | Worst placed setup slack and negative endpoints at SS by path class (reset bound, `rate_ready`, ports, record loop, splitter, macros, registers) in both modes; `PATH_CLASS_ODB` and `CORE_PERIOD_PS` point it at a trial build (`runs/trial-1111-1.rst`). The test shows the report stopping on an empty class and on an SDC warning |
-| `make spare-report` | The spare islands by place and cell type, the spares used and left, and the largest distance from a placed logic cell to an island with spares left (run with `make signoff`) |
 | `make crossing-report` | The nets that cross column C, by the gap, macro or end where their global-route guides cross it, the nets that round an end, and the reset nets among them (run with `make global-route`) |
+| `make spare-report` | The spare islands by place and cell type, the spares used and left, the largest distance from a placed logic cell to an island with spares left, and the eight revision ties beside their island (run with `make signoff`) |
+| `make check-pins` | The die area and every pin of the final DEF (or `CHECK_DEF`) against those of release 1.2 in `tests/cases/pins/` (run with `make signoff`; `make test-check-pins` in CI) |
 
 ## Documents
 
