@@ -255,8 +255,8 @@ then the eight shares, and multiplies four members a cycle in four lanes of ``cc
 drives the rate port, and a circular store of five entries behind it. Every beat is written
 to the store at its write pointer, and a beat that goes straight to the output register is
 consumed in the same cycle. The output register's next value is selected by registers
-alone, so ``rate_ready`` reaches only the output register's enable, the read pointer and the
-counts. The splitter launches an update only when the output buffer has room for all of its
+alone, so ``rate_ready`` reaches only the output register's enable, the read pointer, the
+counts and the ``rate_valid`` register. The splitter launches an update only when the output buffer has room for all of its
 beats. With ``rate_ready`` high it sustains one beat a cycle, two beats for each update of
 eight members.
 
