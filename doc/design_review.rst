@@ -261,3 +261,121 @@ give.
      - Note
      - None. The behaviour is that of the base revision, which the change leaves as it is.
      - Run ``leave``: leaves while ``rate_ready`` is low
+
+4. Revision B review
+====================
+
+4.1 Plan review
+---------------
+
+The first plan for a 900 MHz grade made the grade and revision B one release, with the
+testbench locked before the new RTL. It was reviewed against the requirements and the plan
+alone. The plan was then split into revision B (release 1.4, 850 MHz) and a later grade. The
+findings are listed below with the fix and the run that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The worst path of release 1.2 runs from ``rate_ready`` through the beat buffer's
+       ``pop``, tail pointer, six clock-gate enables and 720 mux selects into capture leaves
+       up to 47 ps early. At 1,111 ps it is about 53 ps short, and a skid buffer in front of
+       the buffer does not cut it.
+     - Serious
+     - The beat buffer is an output register and a five-entry store, so ``rate_ready`` reaches
+       one gate, the output register's enable, the read pointer, the counts and
+       ``rate_valid`` (specification 5.3). The tree keeps the flops that capture
+       ``rate_ready`` out of the early class.
+     - Trials trial-1111-1 and trial-1111-2 (``rate_ready`` class +3.7 to +84.2 ps, 733 to 13
+       endpoints); runs ``ready`` and ``workload``
+   * - G2
+     - The reset bound applies in shift mode, where the reset bypasses its synchronizer. The
+       worst reset path of release 1.2 had +38.7 ps at 1,176 ps, -26.3 ps at 1,111 ps.
+     - Serious
+     - Global routing leaves the corridor out, reserves its M6 tracks and blocks the south end
+       of column C, so the reset nets cross the gap between records 1 and QP map 1. Placement
+       repairs the shift-mode reset paths in a step of their own.
+     - Runs grt-10 (reset nets round an end 7 to 0), trial-1111-2 (reset class in shift
+       mode +291.5 ps at 1,111 ps) and the sign-off of release 1.4
+   * - G3
+     - A locked 900 MHz limit or testbench would make older releases fail their own lock
+       check in the development checkout.
+     - Serious
+     - The grade's limits are locked only when the grade starts. Older releases are rebuilt
+       in a clone that stands alone.
+     - README, rebuild steps of each release
+   * - G4
+     - A testbench locked at revision 1.3 fixes the ID value and expects an error at every free
+       address, so no revision mark and no RTL change could be tested.
+     - Serious
+     - Revision B takes the RTL changes and the revision mark with the testbench open.
+     - Runs ``revision`` and ``ready``; coverage and mutants of the revision B testbench
+       (run bench-b-2)
+   * - G5
+     - The clock alone raises the static drop to about 2.85% at 900 MHz, so threshold swaps
+       to SLVT soon use the rest of the 3%.
+     - Minor
+     - Left to the grade: M8 straps before the threshold mix changes, M5 left alone.
+     - The drop in the grade's sign-off
+   * - G6
+     - At 1,111 ps one update every two cycles is 450.05 M updates/s, and two lost cycles in
+       the workload take it below 450.
+     - Minor
+     - The workload counts lost cycles and fails on any. A run at 1.111 ns fails below
+       450 M updates/s, in sign-off and CI.
+     - Runs ``workload`` at 1.176 and 1.111 ns (425.2 and 450.05 M updates/s, 0 lost
+       cycles, bench-b-2)
+   * - G7
+     - The port-register window at 1,111 ps was given as 55.6 ps, but 5% of the period is
+       55.55 ps.
+     - Minor
+     - Stated as 55.5 ps for the grade.
+     - Document only
+
+4.2 Change review
+-----------------
+
+The RTL change of revision B was reviewed before the layout was built, against the
+interface specification, the plan and the change alone. The cases worked through cycle by
+cycle were back-to-back updates of one record, ``rate_ready`` low for one cycle, for longer
+than the buffer holds, toggling every cycle and low through a core reset, a core reset in
+mid-update, the latency run and the steady workload, and reads and writes of ``REVISION``
+after each reset. The buffer was also modelled from the change and proved with a property
+check: the store never overflows or is read empty, no beat is lost, repeated or reordered,
+and a beat not taken holds its data. No fault was shown. The notes are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - No.
+     - Case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - The specification listed the enable, the read pointer and the counts as all that
+       ``rate_ready`` reaches, and left out the ``rate_valid`` register.
+     - Note
+     - Specification 5.3 names it.
+     - Document only
+   * - B2
+     - The steady workload needs all six beats of the buffer. A launch one cycle further
+       ahead of its push loses two updates in 21.
+     - Note
+     - None needed now, since the change keeps the six beats and the pop timing. The
+       workload fails on any lost cycle, so a stage added to the lanes later is caught.
+     - Runs ``workload`` at 1.176 and 1.111 ns
+   * - B3
+     - The metal-only change of a revision bit relies on one named tie cell for each bit,
+       and the flow's tie repair would replace tie cells with new ones named after their loads.
+     - Note
+     - The flow keeps the eight revision ties whole and places them beside a spare island;
+       the spare stage and the spare report stop unless all eight are found.
+     - Run revtie-1; ``make spare-report`` of release 1.4

@@ -77,3 +77,5 @@ grt-10,9c5d759,global route,0.5,0,6.0,0,,,,release 1.2 tree stage repeated at 4 
 bench-b-1,1d9f726,bench on pre-B RTL,,,,,,,,revision B bench on the RTL of bc62179 (no REVISION): design 12 runs; bench 10 of 16 items; workload 425.2 M updates/s and 450.05 at 1.111 ns with 0 lost cycles; latency 14; random params indirect reset revision fail on the ERROR at 0x008; new checks seen failing on injected faults
 bench-b-2,97c2309,bench on revision B RTL,,,,,,,,revision B bench on the rebuilt beat buffer (dc9e1c8) and REVISION (0740dea): bench 16 of 16 items; workload 425.2 M updates/s and 450.05 at 1.111 ns with 0 lost cycles; latency 14; coverage lines 99.7% branches 99.2%; mutants 28 of 30 and 19 of 20; four-state rtl pass and 4 of 4 planted faults caught
 revtie-1,700ae53,scan,35.4,0,,,,,47487,trial on the signoff-9 global placement with eight command-buffer ties as revision ties: island i15 at 1.31 to 1.42 um; 645 cells moved (644 without); placed timing and chains as in signoff-9
+trial-1111-1b,8a7a39d,placement,3.7,0,,,,,48359,RTL of trial-1111-1 with the shift-mode placement step: shift reset class -97.0 to +76.2 ps; the step added 14 cells
+trial-1111-2,79f81f0,placement,14.7,0,,,,,47611,revision B RTL at 1111 ps with make path-classes at SS and ideal clocks: rate_ready +84.2 (13 endpoints) record loop +32.8 splitter +14.7 ports +60.9 macro +89.5 register +69.2; shift reset +291.5; every class positive so the RTL is accepted
