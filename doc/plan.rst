@@ -591,7 +591,8 @@ the clock tree is balanced across the whole width of the die.
 Revision 1.3 rejects a leave whose record field differs from the record that the QP map
 names for its QP (interface specification, section 3.2). It is built as a change in the metal
 layers alone on the release 1.2 layout, from spare cells, so every base cell keeps its place
-and its master.
+and its master. Revision B carries the same rule in its RTL (section 12), and this section
+describes how release 1.3 was built.
 
 11.1 Change in the RTL
 ----------------------
@@ -672,3 +673,65 @@ routed again on M2 to M5 alone, while every other net is held as it was. M6 to M
 vias keep their shapes, so the corridor, the clock trunks and the supply straps are those of
 release 1.2. The ECO script, its steps and the sign-off of the revision are given in the
 integration notes, section 11.
+
+12. Revision B
+==============
+
+Revision B (release 1.4) is a new layout in every layer at 850 MHz, with the outline, the
+pins, the macro columns, the spare islands and the decap regions of release 1.2. Its RTL
+differs from release 1.2 in three ways, and its global routing in one.
+
+12.1 RTL
+--------
+
+The changes and the reports that asked for them are listed below.
+
+==========================  ================================================  =================================
+Change                      Reason                                            Report
+==========================  ================================================  =================================
+Leave rule of section 11.1  The rule of revision 1.3, now in the RTL and the  Interface specification, 3.2
+                            testbench
+``REVISION`` at 0x008       No register told revision 1.3 from the base       Design review E1
+                            (interface specification, 5.2)
+Beat buffer as an output    ``rate_ready`` reached 733 endpoints through the  trial-1111-1: ``rate_ready`` class
+register and a five-entry   tail pointer, six gate enables and 720 mux        +3.7 ps at 1,111 ps with ideal
+store (section 5.3)         selects, into leaves clocked early                clocks; design review G1
+==========================  ================================================  =================================
+
+Each bit of ``REVISION`` comes from its own tie cell behind ``ccr_tie_cell``, which
+synthesis keeps as a ``TIEHIx1`` or ``TIELOx1`` and the spare stage places, fixed, beside the
+spare island nearest its loads (floorplan document, section 8.7). A revision in the metal
+layers then changes a bit by moving its net to the island's tie cell of the other value.
+
+The splitter's share stage is the worst splitter path at 1,111 ps (+7.9 ps in trial-1111-1,
++14.7 ps in trial-1111-2), and the fastest approved thresholds would give it +77.6 to
++122.2 ps. A threshold mix therefore closes it, and the stage that the latency margin allows
+was not added. The record loop takes no stage and has +32.8 ps (trial-1111-2). The latency
+stays 13 or 14 cycles, and the workload keeps one update every two cycles with no lost cycle
+at 1.176 and 1.111 ns (run bench-b-2).
+
+12.2 Shift-mode reset paths
+---------------------------
+
+In shift mode ``test_mode`` takes each reset around its synchronizer, and the bound of one
+core period still applies. The functional repair cannot see these paths, because the bypass
+gates hold a constant in the functional mode. Placement therefore repairs them in a step of
+its own, in shift mode, before the functional repair. In trial-1111-1 one bypass NAND2 drove
+42.8 fF at a 734 ps slew and left 65 endpoints at -97.0 ps at 1,111 ps; with the step the
+same RTL read +76.2 ps.
+
+12.3 Global routing
+-------------------
+
+Column C is crossed through the gap between records 1 and QP map 1 on M2 to M4, and over
+the macros on M5 to M7. In release 1.2 the router's own routes of the corridor filled about
+half of that gap, and its second full route sent the nets that cross the column round the
+north end, with no slew repair after it (run trace-1). In revision B the 2,176 corridor nets
+take no part in global routing. Each reserves one M6 track along its trunk while the router
+runs and gets its straight guides at the end of the stage, as before. The strip south of
+statistics 1 is blocked on M2, M4 and M6, so no crossing turns round the south end. A slew and
+capacitance repair with an incremental route follows the last global route, and the stage
+stops when an ordinary net is still over its limit. On the tree checkpoint of release 1.2
+this took the nets that round an end of column C from 39 to 4 and the worst slew at global
+route from 461.4 ps to 254.4 ps (run grt-10).
+
