@@ -317,7 +317,7 @@ Software reads it with a word read at bring-up. The ID register keeps its value.
 ========  ==========  ======  ==========================================  ==========
 Address   Name        Access  Fields                                      Value
 ========  ==========  ======  ==========================================  ==========
-0x008     REVISION    RO      [7:0] layout revision, [31:8] read 0        0x000000B0
+0x008     REVISION    RO      [7:4] layout, [3:0] metal, [31:8] read 0    0x000000B0
 ========  ==========  ======  ==========================================  ==========
 
 The same read gives the results below on the releases of the block. Releases 1.0 to 1.3
@@ -337,7 +337,8 @@ Metal-only revision of revision B     0xB0 with the changed bits inverted
 
 Each bit of the register is driven by a tie cell of its own, ``TIEHIx1_ASAP7_75t_R`` for a
 bit that reads 1 and ``TIELOx1_ASAP7_75t_R`` for a bit that reads 0. The cell of bit ``i`` is
-``u_ahb_regs.g_revision_bit[i].u_tie.u_cell``, and its output net goes to the read logic of
+``u_ahb_regs.g_revision_bit[i].u_tie.g_high.u_cell`` for a 1 and
+``u_ahb_regs.g_revision_bit[i].u_tie.g_low.u_cell`` for a 0, and its output net goes to the read logic of
 the register block alone. The cells of the value 0xB0 are listed below.
 
 =====  =====  ===========
@@ -369,8 +370,8 @@ the steps are as follows.
 
 1. Clear dont_touch on the spare tie net, ``spare_iNN_tie_high`` for a bit that reads 0 and
    ``spare_iNN_tie_low`` for a bit that reads 1.
-2. Disconnect the read-logic pin from the net of ``u_ahb_regs.g_revision_bit[i].u_tie.u_cell``
-   and connect it to that spare tie net. The bit's own tie cell stays in place with its
+2. Disconnect the read-logic pin from the net of the bit's own tie cell and connect it to
+   that spare tie net. The bit's own tie cell stays in place with its
    output open.
 3. Route the changed net again while every other net is held, and set dont_touch on the
    spare tie net again.
