@@ -338,8 +338,8 @@ Metal-only revision of revision B     0xB0 with the changed bits inverted
 Each bit of the register is driven by a tie cell of its own, ``TIEHIx1_ASAP7_75t_R`` for a
 bit that reads 1 and ``TIELOx1_ASAP7_75t_R`` for a bit that reads 0. The cell of bit ``i`` is
 ``u_ahb_regs.g_revision_bit[i].u_tie.g_high.u_cell`` for a 1 and
-``u_ahb_regs.g_revision_bit[i].u_tie.g_low.u_cell`` for a 0, and its output net goes to the read logic of
-the register block alone. The cells of the value 0xB0 are listed below.
+``u_ahb_regs.g_revision_bit[i].u_tie.g_low.u_cell`` for a 0. Its output net goes to the
+read logic of the register block alone. The cells of the value 0xB0 are listed below.
 
 =====  =====  ===========
 Bit    Value  Cell
