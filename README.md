@@ -266,17 +266,13 @@ builds of the same commit give the same databases.
 | Threshold mix and cell-list audit | `doc/vt_mix.rst` | `make audit` |
 | Sign-off | `signoff/`, `runs/signoff.csv` | `make signoff` (about 2 hours on 8 threads) |
 | Layout picture | `doc/img/layout_final.png` | `make final-image` |
-| Revision 1.3: patches, ECO script, sign-off configuration | `eco/`, `signoff/samtsel_ccr_eco.toml` | `make eco` |
-| Revision 1.3: database, GDS and hand-off views | `build/samtsel_ccr_eco/`, `build/samtsel_ccr_eco/views/` | `make eco`, checked by the ECO's own checks |
-| Revision 1.3: picture of the spares used | `doc/img/eco_leave_record.png` | `make eco-image` |
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command of CI: testbench, coverage and mutants in signoff, four-state check, flow through global placement with the floorplan check, early sign-off, the own checks on planted faults, and the revision 1.3 patches applied with lock, design and bench of the ECO configuration |
-| `make signoff` | Everything from a clean checkout to GDS, the whole `signoff run` and the project's own checks, for the base and then for the ECO revision; `SIGNOFF_RECORD=--record` renews `runs/signoff.csv` |
-| `make eco`, `make eco-signoff` | The ECO revision from the base database: patched sources, resynthesis, the ECO script, its timing of the new paths and views; then its `signoff run` and own checks |
+| `make ci` | The test command of CI: testbench (with the workload at 1.111 ns, which fails below 450 M updates/s), coverage and mutants in signoff, four-state check, flow through global placement with the floorplan check, early sign-off, and the own checks on planted faults |
+| `make signoff` | Everything from a clean checkout to GDS, the whole `signoff run` and the project's own checks; `SIGNOFF_RECORD=--record` renews `runs/signoff.csv` |
 | `make hold-report`, `make hold-loss` | The hold buffers by stage and class, and the hold slack lost after global route against sign-off (run with `make signoff`) |
-| `make path-classes`, `make test-path-classes` | Worst placed setup slack and negative endpoints at SS by path class (reset bound, `rate_ready`, ports, record loop, splitter, macros, registers) in both modes; `PATH_CLASS_ODB` and `CORE_PERIOD_PS` point it at a trial build (`runs/trial-1111-1.rst`). The test shows the report stopping on an empty class and on an SDC warning |
+| `make path-classes`, `make test-path-classes` | Worst placed setup slack and negative endpoints at SS by path class (reset bound, `rate_ready`, ports, record loop, splitter, macros, registers) in both modes; `PATH_CLASS_ODB` and `CORE_PERIOD_PS` point it at a trial build (`runs/trial-1111-1.rst`, `runs/trial-1111-2.rst`). The test shows the report stopping on an empty class and on an SDC warning |
 | `make crossing-report` | The nets that cross column C, by the gap, macro or end where their global-route guides cross it, the nets that round an end, and the reset nets among them (run with `make global-route`) |
 | `make spare-report` | The spare islands by place and cell type, the spares used and left, the largest distance from a placed logic cell to an island with spares left, and the eight revision ties beside their island (run with `make signoff`) |
 | `make check-pins` | The die area and every pin of the final DEF (or `CHECK_DEF`) against those of release 1.2 in `tests/cases/pins/` (run with `make signoff`; `make test-check-pins` in CI) |
