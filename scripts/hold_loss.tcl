@@ -180,6 +180,7 @@ say ""
 say [format "%-6s %-6s %-19s %9s %7s %7s %7s %7s %7s %8s" \
          mode corner loss endpoints mean p99 p99.9 worst best corridor]
 set worst_rows {}
+set loss_of    [dict create]
 foreach mode {func shift} {
     foreach corner {SS TT FF} {
         set final [read_view final $corner $mode]
@@ -235,6 +236,11 @@ say "margin = $aim ps + loss at the quantile to 0.01 ps, rounded up; over = endp
 say [format "%-10s %-6s %8s %7s %7s %6s" view corner quantile loss margin over]
 foreach view {grt_stage eco_stage} {
     foreach corner {SS FF} {
+        # A corner whose every hold slack is above the bound has no loss to give
+        if {![dict exists $loss_of func $corner $view final]} {
+            say [format "%-10s %-6s no endpoint under %.1f ps in sign-off" $view $corner $bound]
+            continue
+        }
         set sorted [dict get $loss_of func $corner $view final]
         foreach fraction $fractions {
             set loss [expr {round([quantile $sorted $fraction] * 100) / 100.0}]
