@@ -392,7 +392,8 @@ outline, the clock tree and the M6 to M9 shapes are those of release 1.2.
 11.1 Telling the revisions apart
 --------------------------------
 
-The ID register reads ``0x43435231`` in both revisions, and no other register differs. The
+The ID register reads ``0x43435231`` in releases 1.0 to 1.3, and no other register of those
+releases differs. Revision B and later answer at ``REVISION`` (section 10). The
 revision is a property of the die's metal layers and goes with the chip's own revision
 information. Software that fills the record field of every leave with the QP's record runs
 unchanged on both revisions, since the base revision ignores the field.
@@ -440,13 +441,14 @@ spare_i13_inv_1    INVx1    i13     61.64, 150.25  ``eco_leave_refused``
 11.3 Build and views
 --------------------
 
-``make eco`` applies the patches in ``eco/`` to a copy of the RTL and testbench, synthesises
-the patched RTL, and runs the ECO script on the release 1.2 ``6_final.odb``. The script finds
-the registers and nets by query, picks spares island by island, nearest first, moves their
-inputs off the tie nets, and routes the touched nets again on M2 to M5 while every other net
-is held. It then writes the database, DEF and GDS of the revision under
-``build/samtsel_ccr_eco``, and the views of section 1 under ``build/samtsel_ccr_eco/views``
-with the same file names. ``make check-views`` holds them to the ECO database.
+Release 1.3 is built from its own commit, aa88366, in a clone that stands alone. There
+``make signoff`` builds the release 1.2 layout, applies the patches in ``eco/`` to a copy of
+the RTL and testbench, synthesises the patched RTL and runs the ECO script on the release 1.2
+``6_final.odb``. The script finds the registers and nets by query, picks spares island by
+island, nearest first, moves their inputs off the tie nets, and routes the touched nets again
+on M2 to M5 while every other net is held. It writes the database, DEF, GDS and views of the
+revision under ``build/samtsel_ccr_eco``. Revision B carries the leave rule in its RTL, and
+make at the revision B commit no longer builds the revision 1.3 layout.
 
 12. Estimates and open items
 ============================
@@ -456,17 +458,20 @@ corner and every timing figure that rests on a macro is an estimate. The macro p
 drop analysis use the stated macro power (1.5 mW for a 256x128 macro, 0.8 mW for a smaller
 one).
 
-The block is signed off: run signoff-9 ended SIGNOFF PASS with ``signoff/pending`` empty.
-The worst hold slack is +7.7 ps at FF, on a scan link of the membership manager into the
-request crossing, and the worst setup slack +12.0 ps at SS, on the path from ``rate_ready``
-into the beat buffer of the rate output. In shift mode the worst setup slack is +38.7 ps at
-SS, from ``core_rst_n`` under its one-period bound. The worst signal slew is 317.5 ps at SS
-(limit 320 ps), on a placement-repair net that crosses the middle macro column.
+Revision B is signed off: run signoff-11 ended SIGNOFF PASS with ``signoff/pending``
+empty. The worst setup slack is +24.5 ps at SS in the functional mode and +309.9 ps in shift
+mode, where the reset inputs keep their one-period bound. The worst hold slack is +6.2 ps at
+FF. The worst signal slew is 266.8 ps at SS (limit 320 ps), and the pass-through wires reach
+191.8 ps at their worst load.
 
-The last two figures have one cause. The second full global route of the base, after the
-repair at global route, sent nets that cross column C round its north end instead of through
-the 4 um gap between records 1 and QP map 1, and no slew repair follows that route. About
-half of the gap's wiring in that route is the corridor's own, which the stage replaces with
-straight guides afterwards. A fix leaves the corridor nets out of global routing and repairs
-slew once more after the last global route. It changes the base, so it is listed for a later
-release. Revision 1.3 leaves both figures as they are.
+Release 1.2 had its worst signal slew (317.5 ps) and its worst shift-mode path (+38.7 ps)
+on nets that global routing took round the north end of column C. Revision B leaves the
+corridor out of global routing and repairs slew after the last global route (specification,
+section 12.3). Of the nets that cross column C, 3 still take an end in revision B (39 in
+release 1.2), two of them clock leaf nets of the rate engine's issue stage whose pins lie at
+the north end. Of the 12 reset nets that cross the column, 6 take the gap between records 1
+and QP map 1, 4 cross over the macros on M6 and 2 cross at the north end, one of them round
+it. None of them limits a figure above.
+
+The decap has no Liberty view, so its capacitance and leakage are in no figure, and the
+dynamic supply drop is not analysed.

@@ -5,45 +5,48 @@ built in ASAP7 for an 850 MHz core clock. It maps queue pairs to 512 destination
 runs one DCQCN recursion per record, and splits each record's rate among up to eight member
 queue pairs by weight, four member rates per cycle. The port's 1,088-bit transmit bus
 crosses the same outline west to east through two scanned register stages. The block holds
-ten SRAM macros and 55,014 placed standard cells, taps, fill and decap aside (run signoff-9).
-Release 1.3 is a revision made in the metal layers alone on that layout: a leave command must
-name the record that its queue pair belongs to (section Release 1.3).
+ten SRAM macros and 54,540 placed standard cells, taps, fill and decap aside (run signoff-11).
+The current layout is revision B (release 1.4), new in every layer: it carries the leave
+rule of revision 1.3 in its RTL, a read-only revision register, a rate output buffer that
+`rate_ready` reaches through one gate, and a global route that keeps nets across the middle
+macro column off its ends (section Release 1.4).
 
 <img src="doc/img/layout_final_small.png" width="300" alt="Routed samtsel_ccr: macros magenta, pass-through ranks yellow, bus corridor blue; supply, fill and other routing hidden">
 
 ## Results
 
-Every figure below is of the base layout and comes from run signoff-9, `make signoff` on a
-clean checkout of commit 9b12b39 (release 1.2, RTL frozen at ee28165), unless the row names
-another run. Run signoff-10, on the release 1.3 commit, rebuilt the same base layout and gave
-the same figures. The figures of the ECO revision are in the section Release 1.3. The runs
-are listed in `runs/runs.csv`, and the records of these two are `runs/signoff-9.rst` and
-`runs/signoff-10.rst`.
+Every figure below is of revision B and comes from run signoff-11 (release 1.4, commit
+f2aeddc), unless the row names another run. `make signoff` on a clean checkout of ac32320
+built the layout, and the same make at f2aeddc, whose stage inputs are those of ac32320,
+signed it off in the same folder. The runs are listed in `runs/runs.csv`, and the record of
+this one is `runs/signoff-11.rst`.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Throughput | 425 M updates/s | 425.2 M updates/s | signoff-9, bench `workload` |
-| Event latency | at most 16 cycles | 14 cycles (worst parity) | signoff-9, bench `latency` |
-| Coverage, lines / branches | 90% / 90% | 99.7% / 99.0% | signoff-9 |
-| Mutants caught, all / control | 85% / 70% | 28 of 30 / 19 of 20 | signoff-9 |
-| Setup slack, func, SS / TT / FF | 0 (+10 ps aimed at) | +12.0 / +158.5 / +235.9 ps | signoff-9 |
-| Setup slack, shift, SS | 0 (+10 ps aimed at) | +38.7 ps | signoff-9 |
-| Hold slack, every corner and mode | 0 (+3 ps aimed at) | +7.7 ps (FF), +16.4 ps (TT), +28.8 ps (SS) | signoff-9 |
-| Port registers from their mean, core_clk, SS | 58.8 ps (5% of the period), 50 ps aimed at | 47.9 ps | signoff-9 |
-| Clock-pin slew at TT | 60 ps (54 ps aimed at) | 38.5 ps | signoff-9 |
-| Signal slew at SS | 320 ps | 317.5 ps; pass-through wires 186.7 ps (260 ps aimed at) | signoff-9, `make corridor-report` |
-| Static IR drop | 3% per rail | 2.69% VDD (18.8 mV), 2.61% VSS (18.3 mV) | signoff-9 |
-| DRC, LVS, routing | clean | clean, 0 router violations | signoff-9 |
-| Equivalence, RTL and netlist to final layout | proved | equiv and rtl pass | signoff-9 |
-| Gate simulation, every run, four starts | pass | 22 of 22 | signoff-9 |
-| Power on the workload | | 62.25 mW (39.7 mW stated for the macros) | signoff-9 |
-| Outline | 4:3, at most 30,600 um2 | 151.47 x 201.96 um, 30,591 um2 | signoff-9 |
-| Cell list and SLVT share | no cell off the list, SLVT at most 25% | 0 off the list, SLVT 0.2% (106), none on clock or corridor nets | signoff-9, `make audit` |
-| Scan shift, nine chains | every chain shifts | 802 to 813 flops each, 0 mismatches in 2,487 shift cycles | signoff-9, `make scanshift` |
-| Four-state, control outputs after reset | no X | 0 unknown in 13,944 core samples, RTL and both netlists | signoff-9, `make fourstate-final` |
-| Hand-off views against the final database | equal within the stated tolerances | 2,534 LEF pins equal; 110 sampled late and early Liberty arcs within bounds at SS, TT and FF; SDC slack equal at all 2,532 ports in both modes; every spare and decap cell in the netlist views | signoff-9, `make check-views` |
-| Spare islands | every placed logic cell within 55 um of an island | 26 islands complete, largest distance 32.6 um | signoff-9, `make spare-report` |
-| Repeatable build | two builds give the same databases | every checkpoint to the final database and DEF equal, the GDS but for its date stamps | signoff-9 and signoff-9b |
+| Throughput | 425 M updates/s | 425.2 M updates/s, 0 lost cycles | signoff-11, bench `workload` |
+| Throughput at 1.111 ns (for the 900 MHz grade) | 450 M updates/s, no lost cycle | 450.05 M updates/s, 0 lost cycles | signoff-11, bench `workload +core_period_ns=1.111` |
+| Event latency | at most 16 cycles | 14 cycles (worst parity) | signoff-11, bench `latency` |
+| Coverage, lines / branches | 90% / 90% | 99.7% / 99.2% | signoff-11 |
+| Mutants caught, all / control | 85% / 70% | 28 of 30 / 19 of 20 | signoff-11 |
+| Setup slack, func, SS / TT / FF | 0 (+10 ps aimed at) | +24.5 / +211.0 / +299.8 ps | signoff-11 |
+| Setup slack, shift, SS | 0 (+10 ps aimed at) | +309.9 ps | signoff-11 |
+| Hold slack, every corner and mode | 0 (+3 ps aimed at) | +6.2 ps (FF), +18.1 ps (TT), +34.5 ps (SS) | signoff-11 |
+| Port registers from their mean, core_clk, SS | 58.8 ps (5% of the period), 50 ps aimed at | 41.6 ps | signoff-11, `make clock-report` |
+| Clock-pin slew at TT | 60 ps (54 ps aimed at) | 31.5 ps | signoff-11, `make clock-report` |
+| Signal slew at SS | 320 ps (300 ps aimed at) | 266.8 ps; pass-through wires 191.8 ps (260 ps aimed at), no SLVT cell on them | signoff-11, `make corridor-report` |
+| Static IR drop | 3% per rail | 2.68% VDD (18.7 mV), 2.61% VSS (18.3 mV) | signoff-11 |
+| DRC, LVS, routing | clean | clean, 0 router violations | signoff-11 |
+| Equivalence, RTL and netlist to final layout | proved | equiv and rtl pass | signoff-11 |
+| Gate simulation, every run, four starts | pass | 24 of 24 | signoff-11 |
+| Power on the workload | | 63.02 mW (39.67 mW stated for the macros), leakage 1.318 mW | signoff-11 |
+| Outline | 4:3, at most 30,600 um2 | 151.47 x 201.96 um, 30,591 um2 | signoff-11 |
+| Pins | at their release 1.2 places and layers | 2,534 pins and the die equal to release 1.2's list | signoff-11, `make check-pins` |
+| Cell list and SLVT share | no cell off the list, SLVT at most 25% | 0 off the list, SLVT 0.1% (28), none on clock or corridor nets | signoff-11, `make audit` |
+| Scan shift, nine chains | every chain shifts | 0 mismatches in 2,490 shift cycles | signoff-11, `make scanshift` |
+| Four-state, control outputs and register reads after reset | no X | 0 unknown in 13,924 core samples and 726 reads, RTL and both netlists | signoff-11, `make fourstate-final` |
+| Hand-off views against the final database | equal within the stated tolerances | 2,534 LEF pins equal; 110 sampled late and early Liberty arcs within bounds at SS, TT and FF; SDC slack equal at all 2,532 ports in both modes; every spare and decap cell in the netlist views | signoff-11, `make check-views` |
+| Spare islands | every placed logic cell within 55 um of an island | 26 islands complete, 714 spares unused, largest distance 32.6 um | signoff-11, `make spare-report` |
+| Repeatable build | two builds give the same databases | every checkpoint to the final database and DEF equal, the GDS but for its date stamps | signoff-11 and signoff-11b |
 
 Routed figures rest on typical-only SRAM views with a 10% derate and on the macros' stated
 power, so timing, power and drop are estimates. The routed layout and the congestion map of
@@ -51,17 +54,128 @@ its global routing are shown below.
 
 <img src="doc/img/layout_final.png" width="400" alt="Routed samtsel_ccr"> <img src="doc/img/congestion_final.png" width="300" alt="Congestion map of global routing">
 
+## Release 1.4 (revision B)
+
+Revision B is a new layout in every layer at 850 MHz. Release 1.4 is commit f2aeddc (run
+signoff-11). `make -k signoff` on a clean checkout of ac32320, with `signoff/pending` empty,
+built the layout and ended SIGNOFF PASS, but stopped in one own report, `make hold-loss`,
+which had no rule for a corner whose every hold slack lies above its 30 ps bound. The report
+was fixed (f2aeddc, which changes no stage input), and the same make run again in the same
+folder redid no stage and ended **SIGNOFF PASS** with 27 checks passed and every own check
+passing (`runs/signoff-11.rst`). `signoff run --release` passed
+(signoff-11r). A second clean build (signoff-11b) gave the same databases. The outline, the
+2,534 pins, the ten macros in their columns, the 26 spare islands and the decap regions are
+those of release 1.2. The metal-only build of release 1.3 is retired at this commit.
+
+Function. A leave whose record field differs from the record that the QP map names for its
+QP is rejected, as in revision 1.3, now in `rtl/` and `tb/` (interface specification,
+section 3.2). `REVISION` at 0x008 reads 0x000000B0 and ignores writes; releases 1.0 to 1.3
+answer that address with an ERROR response. Each of its eight bits comes from its own tie
+cell, kept through synthesis and placed FIRM beside spare island i12, so that a revision in
+the metal layers can change a bit by moving one net to the island's tie of the other value
+(integration notes, section 10). The ID register keeps 0x43435231.
+
+RTL for a 900 MHz grade. The folded RTL was placed at 1,111 ps with scan flops, clock gates,
+OCV and uncertainty, and read by path class (`make path-classes`). The rate output buffer was
+rebuilt as an output register and a five-entry store, so `rate_ready` reaches one gate, the
+output register's enable, the read pointer, the counts and `rate_valid` (733 endpoints before,
+13 after), and the tree keeps those flops out of the early port class (design review G1). The
+splitter's share stage was left as it is, since a threshold mix closes it, and the record
+loop took no stage. The change was reviewed before it was built, with no fault found (design
+review, section 4).
+
+| Class, SS, placed at 1,111 ps | trial-1111-1 (release 1.3 RTL folded) | trial-1111-2 (revision B RTL) |
+|---|---|---|
+| `rate_ready` | +3.7 ps, 733 endpoints | +84.2 ps, 13 endpoints |
+| Record loop | +30.9 ps | +32.8 ps |
+| Splitter | +7.9 ps | +14.7 ps |
+| Other ports | +55.5 ps | +60.9 ps |
+| Macro paths | +62.1 ps | +89.5 ps |
+| Register to register | +27.1 ps | +69.2 ps |
+| Reset paths in shift mode, 1,111 ps bound | -97.0 ps, 65 endpoints | +291.5 ps |
+
+The shift-mode reset paths missed because the functional repair cannot see the bypass gates
+that `test_mode` opens. Placement now repairs them in a step of its own (specification,
+section 12.2). The acceptance, no class below -55 ps and the record loop not negative, is met
+by trial-1111-2. These trials have ideal clocks, so they are estimates.
+
+Global routing. The 2,176 corridor nets take no part in global routing, each reserving one
+M6 track, and get their straight guides at the end of the stage. The strip south of
+statistics 1 is blocked, a slew and capacitance repair follows the last global route, and the
+stage stops when an ordinary net is still over its limit (specification, section 12.3;
+`make crossing-report`).
+
+| Global route figure | Release 1.2 (signoff-9) | Release 1.4 (signoff-11) |
+|---|---|---|
+| Nets that cross column C round one of its ends | 39 (35 north, 4 south) | 3 (north) |
+| Reset nets across column C | 7 round an end (grt-10 reading of signoff-9) | 12: 6 through the records 1 / QP map 1 gap, 4 over the macros on M6, 2 at the north end (1 round it) |
+| Extra iterations, first and second full route | 11, 14 (grt-10 reading of signoff-9) | 3, 3 |
+| Worst signal slew at SS, sign-off | 317.5 ps | 266.8 ps |
+| Worst shift-mode setup at SS, sign-off | +38.7 ps | +309.9 ps |
+
+Targets at 850 MHz against revision B, each from signoff-11:
+
+| Target | Aimed at | Revision B |
+|---|---|---|
+| Setup, func and shift, SS | at least +10 ps | +24.5 and +309.9 ps |
+| Hold, every corner and mode | at least +3 ps | +6.2 ps (FF), +18.1 ps (TT), +34.5 ps (SS) |
+| Clock-pin slew, TT | at most 54 ps | 31.5 ps |
+| Port registers from their mean, SS | within 50 ps | 41.6 ps |
+| Pass-through loads, SS | at most 260 ps, no SLVT | 191.8 ps, no SLVT |
+| Signal slew, SS | at most 300 ps | 266.8 ps |
+| Spare islands | 26 with 714 spares unused, at most 55 um | 26, 714 unused, 32.6 um |
+| Pins and outline | as release 1.2 | equal |
+
+| Figure | Release 1.2 (signoff-9) | Release 1.4 (signoff-11) |
+|---|---|---|
+| Hold buffers, input ports | 2,976 | 3,237 |
+| Hold buffers, scan links | 1,122 | 1,115 |
+| Hold buffers, register to register | 376 | 336 |
+| Hold buffers, other | 180 | 93 |
+| Hold buffers, all | 4,654 | 4,781 |
+| Placed cells | 55,014 | 54,540 |
+| Cell area | 7,486.6 um2 | 7,484.9 um2 |
+| Utilization of the core | 55.6% | 55.6% |
+| Decap | 14,357 cells, 2,174.7 um2 | 14,202 cells, 2,121.0 um2 |
+| Power on the workload | 62.25 mW | 63.02 mW |
+| Leakage | 1.319 mW | 1.318 mW |
+| Static drop, worst rail | 2.69% | 2.68% (VDD, 18.7 mV) |
+
+Placed cells and cell area count the spares and the revision ties, and leave out fill, decap
+and taps. The input ports took 261 more hold buffers, 316 more at the tree stage and 67 fewer
+at global route. The flops that capture `rate_ready` now stand at the mean and the placement
+moved with the new RTL, but the rise was not traced further. Power rose by 0.77 mW on the
+workload. The rate output buffer now clocks a store entry as well as the output register for
+each beat, which is a likely part of the rise; power by unit was not read.
+
+Closed in this release: the leave rule in the RTL and testbench, the revision register and
+its tie cells, the rate output buffer and the trial by class at 1,111 ps, the shift-mode
+reset repair at placement, the global-route fix with its report and stop, every margin above
+at 850 MHz, the pin and outline check (`make check-pins`, seen to fail on a moved pin, a
+changed layer and a taller die), and the review findings G1 to G7 and E1.
+
+Open:
+
+- Not every net across column C takes the gap. Three ordinary nets and two reset nets cross
+  at the north end, the reset nets with 76.4 and 110.0 um of guides against pins 69.1 and
+  76.3 um apart. No figure is limited by them, and no report asked for a wider gap.
+- Input-port hold buffers rose to 3,237, against the 500 aimed at in release 1.1.
+- The first-rank inputs' hold margin at global route, the decap's capacitance and the
+  dynamic drop stand as in release 1.2.
+- The 900 MHz grade itself, with its limits and a locked testbench, is a later release. The
+  trials at 1,111 ps ran to placement only.
+
 ## Release 1.3
 
 Release 1.3 is a functional change made in the metal layers alone on the routed database of
 release 1.2. A leave whose record field differs from the record that the QP map names for
 its QP is now rejected and counted in `rejected_commands`, so software can refuse a stale or
 mistargeted leave (interface specification, section 3.2). Joins, QP-map reads, the rate
-engine and the ports are unchanged. The RTL (frozen at ee28165), the testbench, the macro
-models and the flow scripts that build release 1.2 stay as they are. The RTL and testbench
-changes are patches in `eco/` that make applies to a copy, and `eco/leave_record.tcl`
-rewires spare cells on the release 1.2 `6_final.odb` (specification, section 11;
-integration notes, section 11).
+engine and the ports are unchanged. At its commit the RTL (frozen at ee28165), the
+testbench, the macro models and the flow scripts that build release 1.2 stay as they were.
+The RTL and testbench changes are patches in `eco/` that make applies to a copy, and
+`eco/leave_record.tcl` rewires spare cells on the release 1.2 `6_final.odb` (specification,
+section 11; integration notes, section 11).
 
 `make signoff` on a clean checkout, with `signoff/pending` empty (run signoff-10), rebuilt
 the base layout with every checkpoint equal to that of release 1.2 (signoff-9) and ended
@@ -71,9 +185,12 @@ passed on both layouts. The ECO was built from commit aa88366. The make was rest
 after its detailed route, to take a fix of the ECO's make recipe, and no stage ran twice
 (`runs/signoff-10.rst`). `signoff run --release` passed on both, with 28 and 29 checks and
 the record check at 19 of 19 each (signoff-10r). A second build of the ECO revision from
-another clean build of the base (signoff-10b) gave the same ECO database. `make eco` builds the revision from the base database, and
-`signoff/samtsel_ccr_eco.toml` signs it off against the same limits, with the base layout as
-its frozen start.
+another clean build of the base (signoff-10b) gave the same ECO database. It stays buildable
+from its commit: in a clean clone, `git checkout aa88366`, link `build/` to an empty folder,
+and run `make signoff NUM_THREADS=8`, which builds the release 1.2 layout and then the ECO
+revision (`make eco`), signed off by `signoff/samtsel_ccr_eco.toml` at that commit against the
+same limits, with the base layout as its frozen start. Revision B carries the same leave
+rule in its RTL, and make at later commits no longer builds this revision.
 
 <img src="doc/img/eco_leave_record.png" width="400" alt="Spare islands of the release 1.3 layout, with the spares that the change uses and the nets that it touched">
 
@@ -245,8 +362,9 @@ clone, `git checkout c100ef3`, link `build/` to an empty folder, and run
 `make signoff NUM_THREADS=8`. Its testbench and macro models are those of releases 1.1 and
 1.2.
 
-**RTL freeze:** the RTL is frozen at commit ee28165. An RTL change needs a reason from a
-report, a review finding or a failing test.
+**RTL freeze:** the RTL of releases 1.0 to 1.3 is frozen at commit ee28165, and that of
+revision B at commit 79f81f0. An RTL change needs a reason from a report, a review finding or
+a failing test.
 
 ## Deliverables
 
