@@ -203,10 +203,10 @@ give.
      - Serious
      - None in the layout, since the change leaves the ID register and every other register
        as they are. The integration notes (section 11) state that software for revision 1.3
-       must give every leave its record, and how the revision is told apart. A readable
-       revision mark is listed for a later revision.
+       must give every leave its record, and how the revision is told apart. Revision B
+       adds the read-only ``REVISION`` register (interface specification, section 5.2).
      - Runs ``random`` and ``reset``, whose leaves carry a wrong record in 25% of cases, and
-       ``leave``
+       ``leave``; run ``revision`` of revision B
    * - E2
      - The rejected-command count was cited to the indirect access section, not to the counter
        word.

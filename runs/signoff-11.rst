@@ -131,8 +131,8 @@ A second clean clone of ac32320 (signoff-11b) ran ``make -k signoff NUM_THREADS=
 23:54, overlapping the first. Its detailed router was held stopped for 80 s while the first
 build's finish stage used 33 GB. Every checkpoint from ``1_synth.v`` to ``6_final.odb`` and
 ``6_final.def`` equals that of signoff-11 byte for byte, and ``6_final.gds`` differs only in
-the date fields of its 150 library and structure headers. The second make was stopped while it
-wrote its views, once the databases had been compared, so it ran no ``signoff run``.
+the date fields of its 150 library and structure headers. The second make was stopped
+while it wrote its views, once the databases had been compared, so it ran no ``signoff run``.
 
 5. Not checked
 ==============
