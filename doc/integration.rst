@@ -359,7 +359,8 @@ their loads, and are FIRM and dont_touch, so that no repair or resizing moves, r
 removes them. They are not spares and count in none of the spare figures of section 9.
 ``make spare-report`` names their island and gives, for each cell, its distance from the
 island's centre (at most 10 um), its distance from the island's spare tie of the other
-value, its pin layer and the layers of its routed net.
+value, its pin layer and the layers of its routed net. In revision B they stand beside
+island i12 in channel 1, at 1.41 to 1.53 um from its centre (run signoff-11).
 
 10.2 Changing a bit in the metal layers
 ---------------------------------------
