@@ -360,7 +360,7 @@ removes them. They are not spares and count in none of the spare figures of sect
 ``make spare-report`` names their island and gives, for each cell, its distance from the
 island's centre (at most 10 um), its distance from the island's spare tie of the other
 value, its pin layer and the layers of its routed net. In revision B they stand beside
-island i12 in channel 1, at 1.41 to 1.53 um from its centre (run signoff-11).
+island i12 in channel 1, at 1.40 to 1.53 um from its centre (run signoff-11).
 
 10.2 Changing a bit in the metal layers
 ---------------------------------------
@@ -381,6 +381,9 @@ Both tie pins are M1 shapes, reached through VIA12. The wire from the read logic
 path, with only its end at the island redrawn, so the change is in VIA12, M2, VIA23 and M3
 within a few microns of the island. No cell is added, removed or moved, and M1, the layers
 below it and M4 to M9 keep their shapes. Changing bit 0, for example, gives the value 0xB1.
+In revision B the nets of bits 3, 5 and 6 also run on M4 on their way to the read logic, and
+the other five stay on M1 to M3 (``make spare-report``, run signoff-11). No run has made such
+a change yet.
 
 11. Revision 1.3
 ================
