@@ -81,3 +81,5 @@ trial-1111-1b,8a7a39d,placement,3.7,0,,,,,48359,RTL of trial-1111-1 with the shi
 trial-1111-2,79f81f0,placement,14.7,0,,,,,47611,revision B RTL at 1111 ps with make path-classes at SS and ideal clocks: rate_ready +84.2 (13 endpoints) record loop +32.8 splitter +14.7 ports +60.9 macro +89.5 register +69.2; shift reset +291.5; every class positive so the RTL is accepted
 signoff-11,f2aeddc,whole sign-off,24.5,0,6.2,0,0,7484.9,54540,release 1.4 revision B: clean build of ac32320 then the same make at f2aeddc (hold-loss report fix only); SIGNOFF PASS 27 passed and every own check passes; func SS +24.5 shift SS +309.9 hold FF +6.2; signal slew 266.8 ps; 3 nets round an end of column C (39 in release 1.2); pins equal to release 1.2
 signoff-11b,ac32320,finish,,,,0,0,,,second clean build: every checkpoint to 6_final.odb and 6_final.def equal to signoff-11 and the GDS equal but for its 150 date headers; stopped while writing its views
+signoff-11r,f2aeddc,release sign-off,24.5,0,6.2,0,0,7484.9,54540,signoff run --release on the signoff-11 layout: SIGNOFF PASS 28 passed with the record check 19 of 19
+ci-b,7c71b3c,CI,,,,,,,,.ci/run with an empty HOME on a clean clone passed in 1102 s (d7aab2b: 1026 s); the 1.111 ns workload run read 450.05 M updates/s

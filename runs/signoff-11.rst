@@ -134,7 +134,19 @@ build's finish stage used 33 GB. Every checkpoint from ``1_synth.v`` to ``6_fina
 the date fields of its 150 library and structure headers. The second make was stopped
 while it wrote its views, once the databases had been compared, so it ran no ``signoff run``.
 
-5. Not checked
+5. Release run and CI
+=====================
+
+``signoff run --release`` on the same layout, at f2aeddc, ended as follows, with the record
+check at 19 of 19 figures against the rows that this run wrote to ``runs/signoff.csv``::
+
+    SIGNOFF PASS samtsel_ccr: 28 passed; not applicable: lock, frozen, antenna, rebuilt,
+    levels, faults
+
+``.ci/run`` with an empty HOME passed on clean clones of d7aab2b (1,026 s) and 7c71b3c
+(1,102 s). Its workload run at 1.111 ns read 450.05 M updates/s.
+
+6. Not checked
 ==============
 
 The macro views are typical only with a 10% derate, so timing, power and drop are estimates.
