@@ -62,11 +62,11 @@ built the layout and ended SIGNOFF PASS, but stopped in one own report, `make ho
 which had no rule for a corner whose every hold slack lies above its 30 ps bound. The report
 was fixed (f2aeddc, which changes no stage input), and the same make run again in the same
 folder redid no stage and ended **SIGNOFF PASS** with 27 checks passed and every own check
-passing (`runs/signoff-11.rst`). `signoff run --release` passed
-with 28 checks and the record check at 19 of 19 (signoff-11r). CI (`.ci/run`, empty HOME)
-passed in 1,102 s on 7c71b3c. A second clean build (signoff-11b) gave the same databases. The outline, the
-2,534 pins, the ten macros in their columns, the 26 spare islands and the decap regions are
-those of release 1.2. The metal-only build of release 1.3 is retired at this commit.
+passing (`runs/signoff-11.rst`). `signoff run --release` passed with 28 checks and the
+record check at 19 of 19 (signoff-11r). CI (`.ci/run`, empty HOME) passed in 1,102 s on
+7c71b3c. A second clean build (signoff-11b) gave the same databases. The outline, the 2,534
+pins, the ten macros in their columns, the 26 spare islands and the decap regions are those
+of release 1.2. The metal-only build of release 1.3 is retired at this commit.
 
 Function. A leave whose record field differs from the record that the QP map names for its
 QP is rejected, as in revision 1.3, now in `rtl/` and `tb/` (interface specification,
