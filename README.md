@@ -153,13 +153,16 @@ Closed in this release: the leave rule in the RTL and testbench, the revision re
 its tie cells, the rate output buffer and the trial by class at 1,111 ps, the shift-mode
 reset repair at placement, the global-route fix with its report and stop, every margin above
 at 850 MHz, the pin and outline check (`make check-pins`, seen to fail on a moved pin, a
-changed layer and a taller die), and the review findings G1 to G7 and E1.
+changed layer and a taller die), and the review findings G1 to G4, G6, G7 and E1. Finding G5, the
+drop at 900 MHz, is left to the grade.
 
 Open:
 
-- Not every net across column C takes the gap. Three ordinary nets and two reset nets cross
-  at the north end, the reset nets with 76.4 and 110.0 um of guides against pins 69.1 and
-  76.3 um apart. No figure is limited by them, and no report asked for a wider gap.
+- Not every net across column C takes the gap. Three nets round its north end, a reset net
+  whose pins lie near that end and two clock leaf nets of the engine's issue stage, and one
+  more reset net crosses at the north end. The two reset nets have 76.4 and 110.0 um of
+  guides against pins 69.1 and 76.3 um apart. No figure is limited by them, and no report
+  asked for a wider gap.
 - Input-port hold buffers rose to 3,237, against the 500 aimed at in release 1.1.
 - The first-rank inputs' hold margin at global route, the decap's capacitance and the
   dynamic drop stand as in release 1.2.
