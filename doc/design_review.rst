@@ -301,8 +301,9 @@ findings are listed below with the fix and the run that covers each.
      - Global routing leaves the corridor out, reserves its M6 tracks and blocks the south end
        of column C, so the reset nets cross the gap between records 1 and QP map 1. Placement
        repairs the shift-mode reset paths in a step of their own.
-     - Runs grt-10 (reset nets round an end 7 to 0), trial-1111-2 (reset class in shift
-       mode +291.5 ps at 1,111 ps) and the sign-off of release 1.4
+     - Runs grt-10 (reset nets round an end 7 to 0 on release 1.2's tree), signoff-11 (1
+       round an end, shift-mode setup +309.9 ps at 1,176 ps) and trial-1111-2 (reset class
+       in shift mode +291.5 ps at 1,111 ps)
    * - G3
      - A locked 900 MHz limit or testbench would make older releases fail their own lock
        check in the development checkout.
