@@ -68,10 +68,22 @@ The floorplan stage of the new commit, run on release 1.2's netlist, wrote a
 ``_74257_``, the netlist's one ``TIELOx1``, that cell kept its 69 loads through the tie
 split and lost dont_touch afterwards.
 
+The clock tree stages and global and detailed routing then ran on the trial with the same
+setting, on 4 threads (detailed routing 4,383 s, 0 violations left). The report on the
+routed ``5_route.odb`` found the eight ties at the same places, each output pin on M1 with
+one preferred access point, and every island complete::
+
+    spare_report: u_membership.u_command_buffer.u_macro_43     low    i15        1.36 spare_i15_tiehi        0.16 M1/1       M1,M2,M3,M4,M5,M6 net42 (1 loads)
+    spare_report: PASS  revision           8 of 8 found, largest 1.4 um from an island against 10.0 um
+
+The trial nets climb to M4 to M7 because their loads are macro pins. The nets of the revision
+ties end on standard cells of the register block.
+
 4. Not covered
 ==============
 
 The trial ties are ``TIELOx1`` alone and stand at the north end of channel 1. In release 1.2
 the register block's cells centre at (45.1, 135.4) um, between islands i10 and i12, so the
-revision B ties may go to another island. Clock tree, routing and sign-off did not run on
-the trial, and no metal-only change of a bit was made.
+revision B ties may go to another island. The trial ran at 4 threads where signoff-9 ran at
+8, so its routed figures are not compared with signoff-9's. The repair, finish and sign-off
+stages did not run, and no metal-only change of a bit was made.
