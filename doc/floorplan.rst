@@ -527,6 +527,7 @@ Spares                                714 in 26 islands, every island complete, 
 Cells moved by the legalizer          645, 376.8 um in all, largest 1.94 um (644, 373.7 um, 1.94 um without the ties)
 Placement summary                     equal to that of release 1.2, setup +35.4 ps at SS
 Scan stage                            the eight ties kept whole, chain lengths as in release 1.2
+Clock tree and detailed routing       the eight ties kept in place, each M1 pin with one access point, 0 router violations
 ====================================  ================================================================================
 
 9. Floorplan check
