@@ -71,6 +71,7 @@ module ccr_ahb_regs (
     reg          held_bad_q;
     reg  [9:0]   address_q;
     reg          aged_q;
+    reg  [3:0]   request_history_q;
     reg          stall_q;
     reg          error_q;
     reg  [31:0]  read_data;
@@ -158,8 +159,9 @@ module ccr_ahb_regs (
     // Data phase response
     // ------------------------------------------------------------------
 
-    // The response comes from registers that no reset touches, so
-    // ahb_hreadyout and ahb_hresp change only at clock edges. Stall and
+    // The response comes from registers that the reset does not clear
+    // directly, so ahb_hreadyout and ahb_hresp change only at clock edges
+    // and never at the assertion of fabric_rst_n. Stall and
     // error give OKAY (00), a wait (10), the first ERROR cycle (11) and the
     // second (01); from any start they reach OKAY within four edges.
     //
@@ -173,8 +175,24 @@ module ccr_ahb_regs (
         aged_q <= ~ahb_hready;
     end
 
+    // Address phases of the last four edges, taken whatever HREADY shows.
+    // A response ends at the latest four edges after its address phase, so
+    // in reset with no address phase now or in these edges the response is
+    // already OKAY. Clearing it there changes nothing that can be observed,
+    // and gives a known response in a four-state simulation of the slave
+    // alone, where HREADY comes back from the unknown response.
+    wire request = ahb_hsel & ahb_htrans[1];
+    wire quiet   = reset & ~request & ~(|request_history_q);
+
     always @(posedge clk) begin
-        if (ahb_hready) begin
+        request_history_q <= {request_history_q[2:0], request};
+    end
+
+    always @(posedge clk) begin
+        if (quiet) begin
+            stall_q <= 1'b0;
+            error_q <= 1'b0;
+        end else if (ahb_hready) begin
             stall_q <= transfer & (reset | bad_transfer);
             error_q <= transfer & ~reset & bad_transfer;
         end else if (stall_q && error_q) begin

@@ -186,6 +186,7 @@ module ccr_rate_engine (
     reg  [1:0]   scan_forced_q;
     wire [1:0]   refresh_lost;
     reg          refresh_valid_q;
+    reg          refresh_turn_q;
     reg          refresh_bank_q;
     reg  [7:0]   refresh_address_q;
     reg  [127:0] refresh_word_q;
@@ -562,11 +563,10 @@ module ccr_rate_engine (
     // that no lap distance reaches 16 between two sweeps. The write takes
     // the bank's write slot three cycles after the read, which the
     // operation issued beside the read leaves free. A write of the same
-    // record by the operation before it replaces the write-back. Of two
-    // swept records, the one further behind is written back. The other read
-    // does not count as a sweep read, so that record is read again, and
-    // the bank's slot is kept free for the scanner at the latest 64 read
-    // slots on, where it is swept alone.
+    // record by the operation before it replaces the write-back. When both
+    // swept records need it, the banks take the register in turn, so that
+    // a burst of write-backs never starves one bank into a forced slot.
+    // The other read does not count as a sweep read and is made again.
     localparam [3:0] REFRESH_LAPS = 4'd6;
 
     wire [3:0]   distance0  = now_lap - record_read0[127:124];
@@ -575,7 +575,7 @@ module ccr_rate_engine (
     wire         overwrite1 = write_now & finish_record_q[0] & (finish_record_q[8:1] == scan_address1);
     wire         needed0    = scan_taken_q[0] & (distance0 >= REFRESH_LAPS) & ~overwrite0;
     wire         needed1    = scan_taken_q[1] & (distance1 >= REFRESH_LAPS) & ~overwrite1;
-    wire         pick1      = needed1 & (~needed0 | (distance1 > distance0));
+    wire         pick1      = needed1 & (~needed0 | refresh_turn_q);
     wire         needed     = needed0 | needed1;
 
     assign refresh_lost = {needed1 & ~pick1, needed0 & pick1};
@@ -591,8 +591,10 @@ module ccr_rate_engine (
     always @(posedge clk) begin
         if (reset) begin
             refresh_valid_q <= 1'b0;
+            refresh_turn_q  <= 1'b0;
         end else if (!read_slot) begin
             refresh_valid_q <= needed;
+            refresh_turn_q  <= refresh_turn_q ^ (needed0 & needed1);
         end
     end
 
