@@ -56,7 +56,7 @@ module ccr_ahb_regs (
     localparam [31:0] BLOCK_ID = 32'h43435231;
 
     // Full-layer revision in the high nibble, metal revision in the low
-    localparam [7:0]  REVISION = 8'hC0;
+    localparam [7:0]  REVISION = 8'hD0;
 
     localparam [2:0] TABLE_RECORDS    = 3'd0;
     localparam [2:0] TABLE_STATISTICS = 3'd2;
