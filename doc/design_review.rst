@@ -437,7 +437,8 @@ to 4.6 and 13 and interface sections 4.3, 5.4, 6.1 and 7 alone, and gave finding
 The findings that hold for the current specification are listed below, serious ones first,
 with the fix as built or the reason for none, and the run that covers each. C5 to C10 keep
 their numbers with the case restated for the current design. C19 to C22, from the review of
-the shared write-back register, follow in the same order and are still open.
+the shared write-back register, follow in the same order. C19 is fixed in revision D, and
+C20 to C22 stand as documented.
 
 .. list-table::
    :header-rows: 1
@@ -662,23 +663,24 @@ the shared write-back register, follow in the same order and are still open.
        cycles, unchanged, and with a register for each bank an idle block was never kept
        free. The limit of 16 cycles is met with no margin.
      - Minor
-     - Documented, RTL not changed in release 1.5: interface 4.3 and plan 4.6 give 15 or 16
-       cycles for an event that meets a kept-free slot during a write-back burst, within the
-       bound of 16. The arbitration proposed here (a bank whose count has reached 32 takes the
-       register) was found after the layout of release 1.5 had started and is left for a
-       later release.
-     - None yet. Needs a case in run ``scanner,timers``: the event latency at a divider of 1
-       across the wrap to lap 6 after a core reset, with an event in each kept-free slot
+     - Fixed in revision D (plan sections 4.6 and 14): when both swept words need a
+       write-back, the banks take the register in turn, so a bank that loses one tie wins the
+       next and no burst keeps a bank free. An event on an idle block takes 13 or 14 cycles at
+       every divider, bursts included (interface 4.3). The count of 32 proposed here was not
+       taken, since it would still let a bank lose 31 ties in a row.
+     - Bench ``burst_latency``: fails on the RTL of release 1.5 (run bench-d-1), passes on
+       revision D (run signoff-13)
    * - C20
      - The schedule of C19, with record 511 (bank 1, address 255) the only active record and
-       the sweep of bank 1 at address 0 at the wrap. Bank 1 reads addresses 0 to 3 in the
-       kept-free slots 64, 128, 192 and 256, while bank 0 writes back its 256 words in the
-       other slots up to slot 260. From slot 261 bank 0 needs no write-back, and bank 1 reads
-       addresses 4 to 255 in slots 261 to 512. Record 511 is read 512 read slots (1,024
-       cycles) after its previous read, so a rate timer that expires after that read waits
-       up to 1,024 cycles for the next. Plan 4.6 gives 512 cycles between reads on an idle
-       block. Each write-back leaves a word 1 lap behind, so the burst returns every 5 laps
-       while the records were last written in one lap.
+       the sweep of bank 1 at address 0 at the wrap. In revision C bank 1 read addresses 0 to
+       3 in the kept-free slots 64, 128, 192 and 256, while bank 0 wrote back its 256 words,
+       and addresses 4 to 255 in slots 261 to 512. In revision D the banks take the register
+       in turn and each reads one address in two slots, so bank 1 reaches address 255 at
+       about slot 512 as well. Either way record 511 is read 512 read slots (1,024 cycles)
+       after its previous read, so a rate timer that expires after that read waits up to
+       1,024 cycles for the next. Plan 4.6 gives 512 cycles between reads on an idle block.
+       Each write-back leaves a word 1 lap behind, so the burst returns every 5 laps while
+       the records were last written in one lap.
      - Minor
      - Documented. No arbitration avoids it, because the register serves one write-back in
        each read slot and the burst needs 512. Plan 4.6 states that an idle block reads every

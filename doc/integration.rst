@@ -194,12 +194,13 @@ at that moment therefore completes OKAY but has no effect, since the reset retur
 register to its reset value. Interface specification section 8.3 gives the response cycle by
 cycle.
 
-The two response registers have no reset. From any power-up state they reach OKAY within four
-fabric edges while the bus is idle, well inside the minimum reset of 16 fabric cycles. In a
-four-state simulation, however, a bus that feeds ``ahb_hreadyout`` straight back to
-``ahb_hready`` keeps both unknown, because no edge then sees a known HREADY. The project's
-four-state test therefore drives HREADY from a bus multiplexor that is reset with the bus,
-and a chip-level four-state simulation needs the same.
+The two response registers are cleared to OKAY at every fabric edge in reset at which
+neither that edge nor the four before it selected the slave (interface specification,
+section 8.1). Where the response is already OKAY, as it is in every state that the slave can
+reach, this changes nothing. It gives a known response after power-up in either wiring of
+interface specification section 2.4. In a four-state simulation with the bus idle through a
+reset, ``ahb_hreadyout`` reads 1 and ``ahb_hresp`` 0 from the fifth fabric edge of the reset
+on, with ``ahb_hready`` wired to ``ahb_hreadyout`` or driven by a bus multiplexor.
 
 After a fabric reset software reads ``STATUS`` until ``ind_busy`` is low before it writes
 ``IND_CTRL``, because a write while ``ind_busy`` is set starts nothing and sets
@@ -360,7 +361,7 @@ Software reads it with a word read at bring-up. The ID register keeps its value.
 ========  ==========  ======  ==========================================  ==========
 Address   Name        Access  Fields                                      Value
 ========  ==========  ======  ==========================================  ==========
-0x008     REVISION    RO      [7:4] layout, [3:0] metal, [31:8] read 0    0x000000C0
+0x008     REVISION    RO      [7:4] layout, [3:0] metal, [31:8] read 0    0x000000D0
 ========  ==========  ======  ==========================================  ==========
 
 The same read gives the results below on the releases of the block. Releases 1.0 to 1.3
@@ -375,6 +376,8 @@ Release                               Read of 0x008
 Metal-only revision of revision B     0xB0 with the changed bits inverted
 1.5 (revision C)                      0x000000C0
 Metal-only revision of revision C     0xC0 with the changed bits inverted
+1.6 (revision D)                      0x000000D0
+Metal-only revision of revision D     0xD0 with the changed bits inverted
 ====================================  ======================================
 
 10.1 Tie cells
@@ -384,7 +387,7 @@ Each bit of the register is driven by a tie cell of its own, ``TIEHIx1_ASAP7_75t
 bit that reads 1 and ``TIELOx1_ASAP7_75t_R`` for a bit that reads 0. The cell of bit ``i`` is
 ``u_ahb_regs.g_revision_bit[i].u_tie.g_high.u_cell`` for a 1 and
 ``u_ahb_regs.g_revision_bit[i].u_tie.g_low.u_cell`` for a 0. Its output net goes to the
-read logic of the register block alone. The cells of the value 0xC0 are listed below.
+read logic of the register block alone. The cells of the value 0xD0 are listed below.
 
 =====  =====  ===========
 Bit    Value  Cell
@@ -392,7 +395,7 @@ Bit    Value  Cell
 7      1      ``TIEHIx1``
 6      1      ``TIEHIx1``
 5      0      ``TIELOx1``
-4      0      ``TIELOx1``
+4      1      ``TIEHIx1``
 3      0      ``TIELOx1``
 2      0      ``TIELOx1``
 1      0      ``TIELOx1``
@@ -426,20 +429,20 @@ the steps are as follows.
 Both tie pins are M1 shapes, reached through VIA12. The wire from the read logic can keep its
 path, with only its end at the island redrawn, so the change is in VIA12, M2, VIA23 and M3
 within a few microns of the island. No cell is added, removed or moved, and M1, the layers
-below it and M4 to M9 keep their shapes. Changing bit 0, for example, gives the value 0xC1.
+below it and M4 to M9 keep their shapes. Changing bit 0, for example, gives the value 0xD1.
 The nets of bits 0, 6 and 7 also run on M4 on their way to the read logic, that of bit 5 on
 M4 and M5, and the other four stay on M1 to M3 (``make spare-report``). No run has made such
 a change yet.
 
-10.3 Record writes on revision C
---------------------------------
+10.3 Record writes on revision C and later
+------------------------------------------
 
-Revision C keeps the laps of the two timer stamps in record bits [127:123] (interface
+Revision C and later keep the laps of the two timer stamps in record bits [127:123] (interface
 specification, section 6.1). Revision B kept these bits as written and gave them no meaning,
-so software written for it may write them as 0. On revision C the block then takes both
+so software written for it may write them as 0. On revision C or D the block then takes both
 stamps to lie in lap 0, and the next operation on the record can apply a timer at once
 although its stamp is recent, or late although its stamp is old. Such software must be
-changed before it runs on revision C. Every indirect record write must carry bits [127:123]
+changed before it runs on revision C or D. Every indirect record write must carry bits [127:123]
 as an indirect read of the same record returned them, and must follow that read within the
 interval that interface specification section 6.1 gives. Software written so runs unchanged
 on revision B, which ignores the bits.

@@ -162,6 +162,7 @@ Release                A leave is rejected when
 1.3 (metal-only)       as stated above.
 1.4 (revision B)       as stated above.
 1.5 (revision C)       as stated above.
+1.6 (revision D)       as stated above.
 =====================  ========================================================================
 
 3.3 Rate beat
@@ -222,10 +223,9 @@ updates/s holds for a workload spread over records of both banks.
 
 Event latency is counted from the cycle of the event transfer to the first cycle in which
 ``rate_valid`` is high with the first beat of its update, on an idle block with
-``rate_ready`` high. It is at most 16 cycles: 13 or 14 cycles, or 15 or 16 when the event
-meets a read slot that keeps its bank free for the scanner, which on an idle block happens
-only during a burst of sweep write-backs (plan section 4.6). Plan section 5.3 gives the
-stage budget.
+``rate_ready`` high. It is 13 or 14 cycles, by the parity of the event's cycle, at every
+``TICK_DIVIDER`` and also during a burst of sweep write-backs, against the bound of 16
+(plan sections 4.6 and 5.3).
 
 4.4 Back-pressure
 -----------------
@@ -260,7 +260,7 @@ Address   Name             Access  Fields                                       
 ========  ===============  ======  =================================================  ==========
 0x000     ID               RO      [31:0] block identifier                            0x43435231
 0x004     STATUS           RO/W1C  see section 5.3                                    see 5.3
-0x008     REVISION         RO      [7:4] layout revision, [3:0] metal revision        0x000000C0
+0x008     REVISION         RO      [7:4] layout revision, [3:0] metal revision        0x000000D0
 0x010     LINE_RATE        RW      [23:0] line rate, also the first rate of a record  0x7A1200
 0x014     MIN_RATE         RW      [23:0] lowest current rate                         0x0003E8
 0x018     RATE_AI          RW      [23:0] additive increase step                      0x000190
@@ -279,10 +279,10 @@ Address   Name             Access  Fields                                       
 
 Bits not named read 0. A period of 0 disables its timer. A ``TICK_DIVIDER`` of 0 acts as 1.
 
-``REVISION`` names the layout that the die carries. Revision C reads 0x000000C0 from every
+``REVISION`` names the layout that the die carries. Revision D reads 0x000000D0 from every
 reset, and the value depends on no clock or reset. Revision B, the first layout with the
-register, reads 0x000000B0. A revision made in the metal layers alone changes the metal
-field, or any bit of the register, as the integration notes, section 10, describe. A write
+register, reads 0x000000B0, and revision C reads 0x000000C0. A revision made in the metal
+layers alone changes the metal field, or any bit of the register, as the integration notes, section 10, describe. A write
 to ``REVISION`` is ignored with an OKAY response. Releases 1.0 to 1.3 have no such register,
 and a transfer to 0x008 gets there the two-cycle ERROR response of an address outside the
 map.
@@ -413,7 +413,7 @@ it, and the two differ only in bits [127:98].
 Software that writes a record must write bits [127:123] as it read them from the same
 record, because the block takes the stamps to lie in the laps that those bits name. Revision
 B kept these bits as written and gave them no meaning. Software written for it that writes
-them as 0 places both stamps in lap 0 on revision C, so the next operation on the record can
+them as 0 places both stamps in lap 0 on revision C and later, so the next operation on the record can
 take a recent stamp as 4,096 ticks old or more and apply the timer at once, or take an old
 stamp as recent. Such software must be changed to carry the bits over from its read.
 
@@ -520,6 +520,16 @@ high and ``ahb_hresp`` low, also while ``fabric_rst_n`` is low and while the sla
 is in reset, so an IDLE transfer or a transfer to another slave gets no wait state from this
 one. Section 8.3 gives the response to each transfer that meets a fabric reset.
 
+The two response registers are set to OKAY at every edge at which the slave's logic is in
+reset and no address phase selects the slave, at that edge or at the four before it. An
+address phase selects the slave when ``ahb_hsel`` is high with NONSEQ or SEQ, whatever
+``ahb_hready`` shows. Every response ends within four edges of its address phase, so in
+every state that the slave can reach the response is already OKAY at such an edge and a
+master sees no change. The rule defines the response after power-up. With an idle bus and
+every input known, ``ahb_hreadyout`` is 1 and ``ahb_hresp`` is 0 from the fifth
+``fabric_clk`` edge of a reset on, also in a four-state simulation of the slave alone with
+``ahb_hready`` wired to ``ahb_hreadyout``.
+
 8.2 Core reset alone
 --------------------
 
@@ -564,11 +574,14 @@ ERROR, second cycle    1                1
 
 At each ``fabric_clk`` edge the state changes as the table below gives. A transfer is one to
 this slave (``ahb_hsel`` high with NONSEQ or SEQ), and a bad transfer is one that section 5.1
-answers with ERROR.
+answers with ERROR. The first row comes before the others, and in every state that the slave
+can reach it gives the state that they give.
 
 =======================================================  =============================================
 State and inputs at the edge                             Next state
 =======================================================  =============================================
+Any state, logic in reset, no address phase selecting    OKAY
+the slave at this edge or the four before (section 8.1)
 Any state, ``ahb_hready`` high, logic in reset           WAIT for a transfer, otherwise OKAY
 Any state, ``ahb_hready`` high, logic out of reset       ERROR first cycle for a bad transfer,
                                                          otherwise OKAY

@@ -290,22 +290,25 @@ The two banks share one write-back register. A word that needs a write-back load
 end of the cycle in which the word arrives, and the register is written in the write slot two
 cycles later, at whose end the word of the next scan read can load it again. It therefore
 serves one write-back for each read slot. Only a read slot that sweeps both banks can find
-two words that need a write-back. The word further behind is then written back, the word of
-bank 0 on a tie. The other read does not count as a scan read: its bank's sweep address
-stays, it queues no timer operation, and the bank's count of read slots without a scan read
-goes on, so the record is read again at the bank's next scan read and, at the latest 64 read
-slots on, in a slot that keeps its bank free. A scan read in such a slot is alone, so its
-write-back never competes. A record that needs a write-back therefore gets it within 64 read
-slots (128 cycles) of its first read that needs one.
+two words that need a write-back. The banks then take the register in turn: a one-bit turn
+register names the bank that wins the next such tie and passes to the other bank at each
+tie. The other read does not count as a scan read: its bank's sweep address stays, it queues
+no timer operation, and the bank's count of read slots without a scan read goes on, so the
+record is read again at the bank's next scan read. A bank that loses a tie wins the next one,
+and a scan read in a slot that keeps its bank free is alone, so its write-back never competes.
+A record that needs a write-back therefore gets it within 64 read slots (128 cycles) of its
+first read that needs one, and within two read slots when no operation uses its bank.
 
-Records that were last written in the same lap fall 6 laps behind together. On an idle block
-at a divider of 0 or 1, after a core reset for example, every scan read of both banks then
-needs a write-back, and the register serves one of them in each read slot. Bank 0 takes it
-on the ties, and bank 1 is read in the slots that keep it free, every 64 read slots, until
-bank 0 has been written back. The burst lasts about 1,024 cycles, a record can then wait up
-to 1,024 cycles between two reads, and an event that meets one of those kept-free slots
-waits one read slot (interface specification, section 4.3). Each write-back leaves its word
-1 lap behind, so the burst comes back every 5 laps while nothing else writes the records.
+Records that were last written in the same lap fall 6 laps behind together, after a core
+reset for example, when every record keeps the laps of the init sweep. Every scan read of
+both banks then needs a write-back, and the two banks share the register slot for slot, so
+each bank is swept at half its idle rate and goes at most one read slot without a scan read.
+Such a burst takes about 1,024 cycles at any divider, each record waits up to 1,024 cycles
+between two reads, and each write-back leaves its word 1 lap behind, so the burst comes back
+every 5 laps while nothing else writes the records. On an idle block a bank's count of read
+slots without a scan read stays far below 63 throughout, so no slot is kept free for the
+scanner and an event keeps its latency of 13 or 14 cycles (section 5.3). Slots are kept free
+only when operations take a bank's read slots, as a stream to one bank does.
 
 At a ``TICK_DIVIDER`` of 0 or 1 the tick count advances every core cycle and wraps every
 4,096 cycles, so at most 32,768 / 4,096 = 8 laps pass between two scan reads of a record. A
@@ -392,8 +395,8 @@ Cycle  Stage
 =====  =============================================================================
 
 An event that arrives on the other slot parity waits one cycle for a read slot, so the
-latency is 13 or 14 cycles against the bound of 16 (15 or 16 when the event meets a read
-slot kept free for the scanner, section 4.6). The loop of section 4.2 takes no stage
+latency is 13 or 14 cycles against the bound of 16, at every ``TICK_DIVIDER`` and during
+bursts of sweep write-backs as well (section 4.6). The loop of section 4.2 takes no stage
 from this margin, and the two cycles left are kept as margin rather than spent.
 
 6. Membership manager
@@ -478,8 +481,13 @@ after two edges. Logic uses the synchronized reset synchronously, because ASAP7 
 have no asynchronous reset. The ready outputs of the core are the AND of their register with
 the synchronized reset's inverse, so they fall at assertion. The AHB-Lite response is
 different. ``ahb_hreadyout`` and ``ahb_hresp`` come from two registers of ``ccr_ahb_regs``
-that no reset touches, so they change only at ``fabric_clk`` edges and are timed like any
-other output of that clock. The synchronized reset enters them as data.
+that change only at ``fabric_clk`` edges and are timed like any other output of that clock.
+The synchronized reset enters them as data, so the assertion of ``fabric_rst_n`` does not
+act on them. They are cleared to OKAY in reset only at an edge where neither that edge nor
+the four before it brought an address phase that selects the slave, which a four-bit history
+of ``ahb_hsel`` and ``ahb_htrans[1]`` shows whatever ``ahb_hready`` is. Every response ends
+within four edges of its address phase, so the clear never changes a response, and it gives
+a known response after reset where ``ahb_hready`` is fed back from ``ahb_hreadyout``.
 Outside a data phase of the slave ``ahb_hreadyout`` is high and ``ahb_hresp`` low, also
 while the slave's logic is in reset (interface specification, sections 8.1 and 8.3). In
 ``test_mode`` the raw reset bypasses the synchronizer so that scan can control it.
@@ -903,12 +911,48 @@ register serves both banks (section 4.6). A stream of back-to-back updates to on
 record therefore gives one slot in 64 to the scanner, as every one-bank stream does, and
 keeps 63 of every 64 issue slots, 418.4 M updates/s at 850 MHz, where revision B issued it in
 every read slot. The workload spread over records of both banks keeps one update every two
-cycles (425 M updates/s at 850 MHz) with no lost cycle at 1.176 and 1.111 ns. The event
-latency (13 or 14 cycles, 15 or 16 for an event that meets a kept-free slot during a burst
-of write-backs, section 4.6) and the sweep bound of 32,768 cycles hold.
+cycles (425 M updates/s at 850 MHz) with no lost cycle at 1.176 and 1.111 ns, and the sweep
+bound of 32,768 cycles holds. In revision C the write-back register went to the word further
+behind, and to bank 0 on a tie, so a burst of write-backs kept bank 1 without scan reads
+until its slot was kept free, and an event to bank 1 that met that slot took 15 or 16
+cycles. Revision D removes this (section 14).
 
 The AHB-Lite slave answers from two registers that change only at ``fabric_clk`` edges
 (section 7.2). A transfer taken at the first or second fabric edge after the release of
 ``fabric_rst_n`` completes at the fourth with its effect, and one whose address phase
 comes while ``fabric_rst_n`` is low ends four edges later with ERROR (interface
-specification, section 8.3). The 900 MHz grade is planned for release 1.6.
+specification, section 8.3).
+
+14. Revision D
+==============
+
+Revision D (release 1.6) is revision C with two defects fixed, again a new layout in every
+layer at 850 MHz against the same limits, with the outline, pins, macro columns, spare
+islands and decap regions of release 1.5. ``REVISION`` reads 0x000000D0 (interface
+specification, section 5.2), and nothing else changes at the ports or in the registers.
+
+The two fixes are listed below.
+
+==========================  ===============================================  ======================
+Fix                         Defect in revision C                             Sections
+==========================  ===============================================  ======================
+Sweep write-back register   The register went to the word further behind     4.6 and 5.3, interface
+taken by the banks in       and to bank 0 on a tie. In a burst of            specification 4.3
+turn                        write-backs, at every divider, bank 1 then went
+                            63 read slots without a scan read, its next
+                            slot was kept free for the scanner, and an
+                            event to bank 1 on an idle block that met it
+                            took 15 or 16 cycles
+AHB-Lite response cleared   The two response registers had no reset. With    7.2, interface
+in reset on a quiet bus     ``ahb_hready`` wired to ``ahb_hreadyout``, as    specification 8.1 and
+                            in a system with this slave alone, they stayed   8.3
+                            unknown in a four-state simulation after reset
+==========================  ===============================================  ======================
+
+Neither fix changes a bound of section 4.6. A bank still goes at most 64 read slots without
+a scan read, through the slot kept free for it, so the sweep bound of 32,768 cycles, the
+write-back within 128 cycles of its first read and the lap distance of at most 14 hold, and
+a stream to one bank still keeps at least 63 of every 64 read slots, because it leaves the
+other bank alone and meets no tie. The clear of the response registers acts only where the
+response is already OKAY, so every rule of interface sections 8.1 and 8.3 holds as in
+revision C. The 900 MHz grade is planned for release 1.7.
