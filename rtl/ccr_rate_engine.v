@@ -575,8 +575,9 @@ module ccr_rate_engine (
     wire         overwrite1 = write_now & finish_record_q[0] & (finish_record_q[8:1] == scan_address1);
     wire         needed0    = scan_taken_q[0] & (distance0 >= REFRESH_LAPS) & ~overwrite0;
     wire         needed1    = scan_taken_q[1] & (distance1 >= REFRESH_LAPS) & ~overwrite1;
-    wire         pick1      = needed1 & (~needed0 | refresh_turn_q);
     wire         needed     = needed0 | needed1;
+    wire         tie        = needed0 & needed1;
+    wire         pick1      = tie ? refresh_turn_q : needed1;
 
     assign refresh_lost = {needed1 & ~pick1, needed0 & pick1};
 
@@ -591,10 +592,17 @@ module ccr_rate_engine (
     always @(posedge clk) begin
         if (reset) begin
             refresh_valid_q <= 1'b0;
-            refresh_turn_q  <= 1'b0;
         end else if (!read_slot) begin
             refresh_valid_q <= needed;
-            refresh_turn_q  <= refresh_turn_q ^ (needed0 & needed1);
+        end
+    end
+
+    // Bank that wins the next tie
+    always @(posedge clk) begin
+        if (reset) begin
+            refresh_turn_q <= 1'b0;
+        end else begin
+            refresh_turn_q <= refresh_turn_q ^ tie;
         end
     end
 
