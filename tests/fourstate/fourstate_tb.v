@@ -14,6 +14,7 @@ module fourstate_tb;
     localparam real FABRIC_HALF    = 1.25;
     localparam real FABRIC_OFFSET  = 0.37;
     localparam real POWER_UP_NS    = 2.0;
+    localparam real ALONE_RESET_NS = 1.0;
     localparam real RESET_NS       = 40.0;
     localparam real DRIVE_NS       = 0.1;
     localparam real SAMPLE_NS      = 0.05;
@@ -75,11 +76,16 @@ module fourstate_tb;
     reg  [8:0]    scan_in;
     wire [8:0]    scan_out;
 
-    // HREADY from the bus multiplexor, reset with the bus: the slave's
-    // HREADYOUT while it holds the data phase, high otherwise. The slave's
-    // response registers have no reset, so with HREADYOUT fed straight back
-    // they would stay unknown in a four-state simulation.
-    reg           slave_data_phase;
+    // ------------------------------------------------------------------
+    // HREADY wiring
+    // ------------------------------------------------------------------
+
+    // Alone on its bus the slave gets its own HREADYOUT back. Otherwise a
+    // bus multiplexor reset with the bus passes HREADYOUT while the slave
+    // holds the data phase and drives HREADY high at every other time.
+    reg [8*12-1:0] wiring_name;
+    reg            wiring_alone;
+    reg            slave_data_phase;
 
     always @(posedge fabric_clk or negedge fabric_rst_n) begin
         if (!fabric_rst_n)
@@ -88,7 +94,7 @@ module fourstate_tb;
             slave_data_phase <= ahb_hsel & ahb_htrans[1];
     end
 
-    assign ahb_hready = slave_data_phase ? ahb_hreadyout : 1'b1;
+    assign ahb_hready = (wiring_alone || slave_data_phase) ? ahb_hreadyout : 1'b1;
 
     samtsel_ccr dut (
         .core_clk        (core_clk),
@@ -130,9 +136,10 @@ module fourstate_tb;
     // Clocks
     // ------------------------------------------------------------------
 
-    // Both clocks stay unknown through the power-up interval
+    reg clocks_on;
+
     initial begin
-        #(POWER_UP_NS);
+        wait (clocks_on === 1'b1);
         core_clk = 1'b0;
         forever begin
             #(CORE_HALF);
@@ -141,7 +148,8 @@ module fourstate_tb;
     end
 
     initial begin
-        #(POWER_UP_NS + FABRIC_OFFSET);
+        wait (clocks_on === 1'b1);
+        #(FABRIC_OFFSET);
         fabric_clk = 1'b0;
         forever begin
             #(FABRIC_HALF);
@@ -226,6 +234,30 @@ module fourstate_tb;
                 report_unknown("ahb_hresp", ahb_hresp);
             if (^scan_out[8] === 1'bx)
                 report_unknown("scan_out[8]", scan_out[8]);
+        end
+    end
+
+    // OKAY on the idle bus between the power-up reset and the first transfer
+    reg     idle_check;
+    integer idle_samples;
+    integer idle_wrong;
+
+    initial begin
+        idle_check   = 1'b0;
+        idle_samples = 0;
+        idle_wrong   = 0;
+    end
+
+    always @(fabric_clk) begin
+        #(SAMPLE_NS);
+        if (idle_check) begin
+            idle_samples = idle_samples + 1;
+            if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0) begin
+                idle_wrong = idle_wrong + 1;
+                if (idle_wrong == 1)
+                    $display("FOURSTATE FAULT idle bus gives ahb_hreadyout %b, ahb_hresp %b at %0.3f ns", ahb_hreadyout,
+                             ahb_hresp, $realtime);
+            end
         end
     end
 
@@ -521,6 +553,15 @@ module fourstate_tb;
         end
     endtask
 
+    task idle_report;
+        begin
+            idle_check = 1'b0;
+            $display("FOURSTATE idle bus after power-up reset: %0d fabric samples, %0d not OKAY", idle_samples, idle_wrong);
+            if (idle_samples == 0 || idle_wrong != 0)
+                fault_count = fault_count + 1;
+        end
+    endtask
+
     task wait_beat;
         input [8*24-1:0] name;
         integer n;
@@ -595,22 +636,52 @@ module fourstate_tb;
     endtask
 
     initial begin
-        // Power-up with every input unknown
-        #(POWER_UP_NS);
+        if (!$value$plusargs("wiring=%s", wiring_name))
+            wiring_name = "";
+        wiring_alone = wiring_name == "alone";
+        if (!wiring_alone && wiring_name != "multiplexor") begin
+            $display("FOURSTATE FAULT no wiring given, +wiring=alone or +wiring=multiplexor");
+            $finish;
+        end
+        $display("FOURSTATE wiring %0s", wiring_alone ? "alone, ahb_hready from ahb_hreadyout" :
+                 "multiplexor, ahb_hready from a bus multiplexor reset with the bus");
 
-        // Both resets with the rate sink stopped
-        core_rst_n   = 1'b0;
-        fabric_rst_n = 1'b0;
-        test_mode    = 1'b0;
-        scan_en      = 1'b0;
-        rate_ready   = 1'b0;
-        #(RESET_NS / 2.0);
-        idle_inputs;
-        #(RESET_NS / 2.0);
+        // Alone on its bus the block starts as a system with one master
+        // reset with the bus brings it up. Behind the multiplexor every
+        // input stays unknown through the first half of the reset.
+        if (wiring_alone) begin
+            // Running clocks and known inputs, then both resets
+            test_mode  = 1'b0;
+            scan_en    = 1'b0;
+            scan_in    = 9'd0;
+            rate_ready = 1'b0;
+            idle_inputs;
+            clocks_on  = 1'b1;
+            #(ALONE_RESET_NS);
+            core_rst_n   = 1'b0;
+            fabric_rst_n = 1'b0;
+            #(RESET_NS);
+        end else begin
+            // Power-up with every input and both clocks unknown
+            #(POWER_UP_NS);
+            clocks_on = 1'b1;
+
+            // Both resets with the rate sink stopped
+            core_rst_n   = 1'b0;
+            fabric_rst_n = 1'b0;
+            test_mode    = 1'b0;
+            scan_en      = 1'b0;
+            rate_ready   = 1'b0;
+            #(RESET_NS / 2.0);
+            idle_inputs;
+            #(RESET_NS / 2.0);
+        end
         core_rst_n   = 1'b1;
         fabric_rst_n = 1'b1;
+        idle_check   = 1'b1;
 
         wait_open("power-up reset");
+        idle_report;
         traffic_on = 1'b1;
         rate_hold  = 1'b0;
         traffic_phase("after power-up");

@@ -23,49 +23,77 @@ require_files() {
 }
 
 # ------------------------------------------------------------------
-# One simulation: label, output directory, design files
+# One design in each HREADY wiring
 # ------------------------------------------------------------------
 
-simulate() {
-    local label=$1 out=$2
-    shift 2
-    local missing
-    mkdir -p "$out"
+wirings=(alone multiplexor)
 
-    if ! missing=$(require_files "$bench" "$@"); then
-        verdict "$label" "FAIL, $missing"
-        return 1
-    fi
+run_wiring() {
+    local label=$1 out=$2 wiring=$3
+    local log=$out/$wiring/sim.log
 
-    if ! iverilog -g2012 -s fourstate_tb -o "$out/fourstate.vvp" "$bench" "$@" > "$out/compile.log" 2>&1; then
-        grep -v 'ifnone with an edge-sensitive path' "$out/compile.log" | head -20
-        verdict "$label" "FAIL, compile error (see $out/compile.log)"
-        return 1
-    fi
-
-    timeout "$timeout_seconds" vvp -n "$out/fourstate.vvp" > "$out/sim.log" 2>&1
+    timeout "$timeout_seconds" vvp -n "$out/fourstate.vvp" "+wiring=$wiring" > "$log" 2>&1
     local status=$?
-    grep '^FOURSTATE' "$out/sim.log" | grep -v '^FOURSTATE UNKNOWN' | sed 's/^/  /'
-    grep '^FOURSTATE UNKNOWN' "$out/sim.log" | head -5 | sed 's/^/  /'
+    grep '^FOURSTATE' "$log" | grep -v '^FOURSTATE UNKNOWN' | sed 's/^/  /'
+    grep '^FOURSTATE UNKNOWN' "$log" | head -5 | sed 's/^/  /'
 
     local end_line
-    end_line=$(grep '^FOURSTATE END' "$out/sim.log")
+    end_line=$(grep '^FOURSTATE END' "$log")
     if [[ $status -eq 124 ]]; then
         verdict "$label" "FAIL, no end after $timeout_seconds s"
         return 1
     fi
     if [[ $status -ne 0 || -z $end_line ]]; then
-        verdict "$label" "FAIL, the bench did not reach its end line (status $status, see $out/sim.log)"
+        verdict "$label" "FAIL, the bench did not reach its end line (status $status, see $log)"
         return 1
     fi
 
     local summary=${end_line#FOURSTATE END }
-    if grep -q '^FOURSTATE PASS$' "$out/sim.log"; then
+    if grep -q '^FOURSTATE PASS$' "$log"; then
         verdict "$label" "PASS, $summary"
         return 0
     fi
     verdict "$label" "FAIL, $summary"
     return 1
+}
+
+# Label, output directory, design files. The wirings run side by side
+# and report in turn.
+simulate() {
+    local label=$1 out=$2
+    shift 2
+    local missing wiring
+    mkdir -p "$out"
+
+    if ! missing=$(require_files "$bench" "$@"); then
+        for wiring in "${wirings[@]}"; do
+            verdict "$label $wiring" "FAIL, $missing"
+        done
+        return 1
+    fi
+
+    if ! iverilog -g2012 -s fourstate_tb -o "$out/fourstate.vvp" "$bench" "$@" > "$out/compile.log" 2>&1; then
+        grep -v 'ifnone with an edge-sensitive path' "$out/compile.log" | head -20
+        for wiring in "${wirings[@]}"; do
+            verdict "$label $wiring" "FAIL, compile error (see $out/compile.log)"
+        done
+        return 1
+    fi
+
+    local -a jobs=()
+    for wiring in "${wirings[@]}"; do
+        rm -rf "${out:?}/$wiring"
+        mkdir -p "$out/$wiring"
+        run_wiring "$label $wiring" "$out" "$wiring" > "$out/$wiring/report.txt" &
+        jobs+=($!)
+    done
+
+    local failed=0 index
+    for index in "${!wirings[@]}"; do
+        wait "${jobs[$index]}" || failed=1
+        cat "$out/${wirings[$index]}/report.txt"
+    done
+    return $failed
 }
 
 # ------------------------------------------------------------------
@@ -127,13 +155,21 @@ case $mode in
                 continue
             fi
 
+            # A case runs in both wirings unless its header names them
+            read -ra wirings <<< "$(sed -n 's/^Wirings: //p' "$patch_file" | head -1)"
+            [[ ${#wirings[@]} -gt 0 ]] || wirings=(alone multiplexor)
+
             simulate "case $name" "$copy/sim" "${files[@]/#/$copy/}" "${models[@]}"
-            if grep -q '^FOURSTATE UNKNOWN' "$copy/sim/sim.log" 2>/dev/null; then
-                verdict "case $name" "the check failed as it must"
-            else
-                verdict "case $name" "FAIL, the check did not report an unknown output"
-                wrong=$((wrong + 1))
-            fi
+            missed=0
+            for wiring in "${wirings[@]}"; do
+                if grep -q '^FOURSTATE UNKNOWN' "$copy/sim/$wiring/sim.log" 2>/dev/null; then
+                    verdict "case $name $wiring" "the check failed as it must"
+                else
+                    verdict "case $name $wiring" "FAIL, the check did not report an unknown output"
+                    missed=1
+                fi
+            done
+            wrong=$((wrong + missed))
         done
         if [[ $wrong -ne 0 ]]; then
             verdict cases "FAIL, $wrong of ${#patches[@]} planted faults were not caught"
