@@ -795,3 +795,72 @@ No transfer completes before edge 3, so none is accepted while the logic behind 
 in reset. The claim that a release inside the setup window never gives OKAY without its
 effect depends on how the RTL tells edge 1 from the last edge in reset, and was taken as
 stated.
+
+6. Revision D review
+====================
+
+The two fixes of revision D (plan section 14) were reviewed against the requirements and plan
+sections 3, 4.2 to 4.6, 5.3, 7.2 and 14 and interface sections 2.4, 4.3, 5.4, 6.1, 7 and 8
+alone. The RTL and the testbench were not read, and no case was simulated. No serious fault
+was found. The findings are listed below with the fix and the run that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - D1
+     - The stage table of plan 5.3 put the QP-map lookup in a read slot at cycle 2 and the
+       grant in a write slot at cycle 4, two cycles of one parity, so the 13 or 14 cycles
+       rested on a slot phase that no section stated.
+     - Minor
+     - Plan 5.3 restated: the lookup of the faster parity is made from the input register in
+       the read slot of cycle 1, the event waits at the head of the engine queue in the read
+       slot of cycle 3 and is granted in cycle 4. The other parity passes through the head
+       register and takes one cycle more.
+     - Bench ``latency`` (worst of both parities, 14 cycles) and ``burst_latency``
+   * - D2
+     - A history of address phases that is reset, loaded only with ``ahb_hready`` high or
+       gated would clear the WAIT of a transfer taken in reset at the next edge, and the
+       transfer would end OKAY with no effect at k+2 instead of ERROR at k+4.
+     - Minor
+     - Plan 7.2 now states that the history takes one bit at every ``fabric_clk`` edge,
+       whatever ``ahb_hready`` is, and has no reset.
+     - Bench ``ahb_reset`` (transfers taken during the reset end at k+4 with ERROR); four-state
+       case ``response_no_clear``
+   * - D3
+     - Interface 8.1 gave OKAY outside a data phase also while ``fabric_rst_n`` is low, but
+       after power-up the response is unknown up to the fifth edge of the reset.
+     - Note
+     - Interface 8.1 and 8.3 state the first four edges after power-up.
+     - Four-state test, slave-alone wiring
+   * - D4
+     - The idle block of the latency figure was not defined. A stream of 62 events to bank 1
+       in a write-back burst can leave bank 1 kept free in the slot after the stream, and an
+       event taken while the stream's last event waits to issue then takes 15 or 16 cycles.
+       A timer operation ahead of an event also delays it one slot.
+     - Note
+     - Interface 4.3 defines the idle block: no other operation waiting or in the engine, an
+       empty timer queue, and every earlier update out of the port. Both cases lie outside it
+       and within the bound of 16.
+     - Document only
+   * - D5
+     - "A workload spread over both banks never triggers" the kept-free slot was not exact:
+       runs of 64 operations on each bank in turn lose one slot per run.
+     - Note
+     - Plan 4.6 gives the condition: each bank keeps at least two free read slots in every 62.
+     - Document only
+   * - D6
+     - The synchronized fabric reset asserts asynchronously and enters the response registers
+       as data, so an assertion just before a ``fabric_clk`` edge with a transfer in its
+       address phase can leave ``ahb_hreadyout`` metastable. This holds since revision C and
+       is not changed by revision D.
+     - Note
+     - Not changed in revision D, whose change request allows no other work. Either outcome
+       at that edge (WAIT or OKAY) is one that interface 8.3 allows. The settling of the
+       register at that edge is not timed or analysed.
+     - None

@@ -223,7 +223,9 @@ updates/s holds for a workload spread over records of both banks.
 
 Event latency is counted from the cycle of the event transfer to the first cycle in which
 ``rate_valid`` is high with the first beat of its update, on an idle block with
-``rate_ready`` high. It is 13 or 14 cycles, by the parity of the event's cycle, at every
+``rate_ready`` high. The block is idle when, at the event transfer, no other operation waits
+to issue or is in the engine, the timer queue is empty, and every earlier update has left
+the port. It is 13 or 14 cycles, by the parity of the event's cycle, at every
 ``TICK_DIVIDER`` and also during a burst of sweep write-backs, against the bound of 16
 (plan sections 4.6 and 5.3).
 
@@ -517,7 +519,7 @@ asserts, so no transfer is taken at the edge at which the reset asserts. ``evt_r
 The assertion of ``fabric_rst_n`` does not act on ``ahb_hreadyout`` or ``ahb_hresp``, which
 change only at ``fabric_clk`` edges. Outside a data phase of this slave ``ahb_hreadyout`` is
 high and ``ahb_hresp`` low, also while ``fabric_rst_n`` is low and while the slave's logic
-is in reset, so an IDLE transfer or a transfer to another slave gets no wait state from this
+is in reset, once the first four edges after power-up have passed, so an IDLE transfer or a transfer to another slave gets no wait state from this
 one. Section 8.3 gives the response to each transfer that meets a fabric reset.
 
 The two response registers are set to OKAY at every edge at which the slave's logic is in
@@ -625,7 +627,8 @@ After k+3      1                1            ERROR, second cycle, data phase end
 A master may therefore start a transfer in the first cycle after ``fabric_rst_n`` rises, on
 any bus. From edge 3 on, transfers have no wait state. A master that is reset with the bus
 drives IDLE during the reset, and the slave then shows OKAY throughout the reset and after
-it, with no ERROR, whether it is alone on its bus or not.
+it, with no ERROR, whether it is alone on its bus or not. After power-up this holds from the
+fifth edge of the reset on (section 8.1).
 
 A fabric reset asserted during a data phase does not change the response already given. A
 transfer in its cycle without wait state completes OKAY at the next edge. A write then has no

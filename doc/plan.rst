@@ -262,7 +262,9 @@ operation as well, because a bypassed operation still writes the bank three cycl
 The bank kept free is swept alone in that read slot, and the other bank is not read then. A
 sweep of 256 addresses then takes at most 256 x 64 x 2 = 32,768 cycles (39 us). The forced
 slot costs at most one slot in 64, so a stream in which every operation uses one bank keeps
-at least 63 of every 64 read slots. A workload spread over both banks never triggers it. On
+at least 63 of every 64 read slots. A workload that leaves each bank at least two free read
+slots in every 62 never triggers it, because a bank that loses a tie for the write-back
+register (below) wins the next one. On
 an idle block the scanner reads every record once in 512 cycles, and once in up to 1,024
 cycles during a burst of write-backs (below).
 
@@ -379,9 +381,9 @@ The stages of the event latency (interface specification, section 4.3) are given
 Cycle  Stage
 =====  =============================================================================
 0      Event taken into the input register
-1      Buffer bypass into the head register
-2      QP-map lookup in a read slot
-3      Entry selected, event queued for the engine
+1      QP-map lookup from the input register in a read slot
+2      Entry checked, event written into the engine queue
+3      Event at the head of the engine queue, read slot without a grant
 4      Grant in the write slot
 5      Issue in the read slot, record, member-list and statistics reads
 6      Read data, bypass select, multiply first half
@@ -394,8 +396,8 @@ Cycle  Stage
 13     First beat on the port
 =====  =============================================================================
 
-An event that arrives on the other slot parity waits one cycle for a read slot, so the
-latency is 13 or 14 cycles against the bound of 16, at every ``TICK_DIVIDER`` and during
+An event whose first cycle in the input register is a write slot goes into the head
+register and is looked up in the next cycle, so the latency is 13 or 14 cycles against the bound of 16, at every ``TICK_DIVIDER`` and during
 bursts of sweep write-backs as well (section 4.6). The loop of section 4.2 takes no stage
 from this margin, and the two cycles left are kept as margin rather than spent.
 
@@ -485,7 +487,9 @@ that change only at ``fabric_clk`` edges and are timed like any other output of 
 The synchronized reset enters them as data, so the assertion of ``fabric_rst_n`` does not
 act on them. They are cleared to OKAY in reset only at an edge where neither that edge nor
 the four before it brought an address phase that selects the slave, which a four-bit history
-of ``ahb_hsel`` and ``ahb_htrans[1]`` shows whatever ``ahb_hready`` is. Every response ends
+of ``ahb_hsel`` and ``ahb_htrans[1]`` shows whatever ``ahb_hready`` is. The history takes one
+bit at every ``fabric_clk`` edge and has no reset, so a transfer taken in reset is still
+seen for the four edges of its response. Every response ends
 within four edges of its address phase, so the clear never changes a response, and it gives
 a known response after reset where ``ahb_hready`` is fed back from ``ahb_hreadyout``.
 Outside a data phase of the slave ``ahb_hreadyout`` is high and ``ahb_hresp`` low, also
