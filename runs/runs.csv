@@ -90,3 +90,4 @@ bench-c-2,b4b4c47,bench,,,,,,,,final revision C bench on revision B's RTL (a9cbc
 signoff-12,808514a,whole sign-off,17.1,0,1.5,0,0,7686.9,55819,release 1.5 revision C: make views at e1b014a (stopped at global route) then 066ae78 (scan-link split fix) then make -k signoff at f6d5bca in the same folder; SIGNOFF PASS 27 and every own check; func SS +17.1 shift SS +290.4 hold FF +1.5; signal slew 302.7 ps; die and pins of release 1.2; floorplan 52.98%
 ci-c,808514a,CI,,,,,,,,.ci/run with an empty HOME on a clean clone passed in 1266 s (f6d5bca stopped on a planted four-state patch that no longer applied)
 signoff-12r,808514a,release sign-off,17.1,0,1.5,0,0,7686.9,55819,signoff run --release on the signoff-12 layout: SIGNOFF PASS 28 passed with the record check 19 of 19
+synth-d,13d5c25,synthesis,,,,,,5811.2,45686,equivalent forms of the revision D arbitration gave 5811.2 to 5859.8 um2 (ABC spread); d89c201 5848.2 um2 put the floorplan check at 53.10% of the frozen core; 13d5c25 5811.2 um2 at 52.98%
