@@ -49,7 +49,7 @@
     "plusargs": [
       "+test=workload",
       "+test=workload +core_period_ns=1.111 +min_update_rate_mps=450",
-      "+test=latency,bypass,split",
+      "+test=latency,bypass,split,burst_latency",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=membership,leave",
