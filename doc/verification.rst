@@ -15,8 +15,8 @@ choice comes from one generator of the bench, seeded by ``+seed`` or, without it
 simulator's seed. The fabric clock runs at 2.5 ns with a random phase to the core clock.
 Every run starts with both resets low for exactly 40 ns, ends with ``BENCH PASS`` as its last
 line or prints ``BENCH FAIL`` with the time and the expected and seen values, and stops at a
-watchdog (60 us for ``workload``, 150 us for ``scanner``, 500 us for ``timers``, 400 us
-otherwise).
+watchdog (60 us for ``workload``, 150 us for ``scanner``, 500 us for ``timers``, 600 us for
+``expiry`` and ``burst_latency``, 400 us otherwise).
 
 Sign-off takes at most twelve runs, so one run may hold several tests (``+test=A,B``). Between
 two tests both resets are held low for 40 ns and the power-up sequence runs again, which
@@ -119,24 +119,24 @@ beat every two cycles, each beat follows its issue by the same number of cycles.
 2. Runs
 =======
 
-The twelve sign-off runs of ``design.json`` hold seventeen tests, as listed below. The run
+The twelve sign-off runs of ``design.json`` hold eighteen tests, as listed below. The run
 names follow the plusargs.
 
-====  =================================================================  ======================
+====  =================================================================  =====================================
 Run   Plusargs                                                           Tests
-====  =================================================================  ======================
+====  =================================================================  =====================================
 1     ``+test=workload``                                                 workload at 1.176 ns
 2     ``+test=workload +core_period_ns=1.111 +min_update_rate_mps=450``  workload at 1.111 ns
-3     ``+test=latency,bypass,split``                                     latency, bypass, split
+3     ``+test=latency,bypass,split,burst_latency``                       latency, bypass, split, burst_latency
 4, 5  ``+test=random +seed=1``, ``+test=random +seed=2``                 random
 6     ``+test=membership,leave``                                         membership, leave
-7     ``+test=scanner,timers``                                           scanner, timers
+7     ``+test=scanner,timers,expiry``                                    scanner, timers, expiry
 8     ``+test=params``                                                   params
 9     ``+test=indirect +ahb_alone``                                      indirect, slave alone
 10    ``+test=reset +ahb_alone``                                         reset, slave alone
 11    ``+test=revision,ahb_reset``                                       revision, ahb_reset
 12    ``+test=ready``                                                    ready
-====  =================================================================  ======================
+====  =================================================================  =====================================
 
 The tests are described below. Findings R1 to R15, G1 to G7 and cases S1 to S4 are those of
 the design review document.
@@ -163,6 +163,20 @@ the design review document.
        members all sit in slots 4 to 7 (one beat). Latency counts from the event transfer
        to the first ``rate_valid`` of its update
      - R15, interface 4.3
+   * - ``burst_latency``
+     - Both resets, then ``TICK`` 1 with both timers off and the other parameters at their reset
+       values. QP 1000 joins record 300 and QP 1001 record 301, weight 1 each. Single
+       notifications follow every 17 to 19 cycles, seven in eight to QP 1001, through the first
+       four sweep write-back bursts (6, 11, 16 and 21 laps after the core reset, to cycle
+       88,600), and again at ``TICK`` 8 through the first burst (to cycle 199,200). Two more
+       passes at ``TICK`` 1 leave one bank behind. A stream to records 2 and 4 (3 and 5 in the
+       second pass) runs for 11 laps, so about a third of that bank's records are 11 laps behind
+       when it stops, just as the other bank starts its write-backs. Single notifications then go
+       to the other bank's record, six in eight, for one lap. The first of them issues in read
+       slot 64 after the last streamed issue, where a bank that lost every write-back would be
+       kept free. Every single notification must take 13 or 14 cycles, and the stream itself is
+       not judged
+     - Interface 4.3, plan 4.6 and 5.3, design review C19
    * - ``random +seed=1``, ``random +seed=2``
      - Random parameters with timers off. Three phases of 3,000 cycles mix events of every
        type (including reserved types and unmapped QPs), joins, leaves and rejected
@@ -477,6 +491,49 @@ control logic, and 24 of 24 gate-level runs. The survivors are the three above a
 ``u_timer_scan.g_bank[0].u_alpha_age.distance[3]`` stuck at 1, which makes the sweep queue
 timer operations for the alpha timer that find nothing to apply; no test observes the extra
 operations.
+
+4.2 Write-back bursts
+---------------------
+
+The test ``burst_latency`` was run with the whole bench on the RTL of release 1.5 (808514a),
+in which the bank further behind takes the sweep write-back register and bank 0 takes it on a
+tie (run bench-d-1), and on the repaired RTL, in which the banks take it in turn (run
+bench-d-2). On release 1.5 the run ``latency,bypass,split,burst_latency`` failed on the four
+events listed below, and the other eleven runs passed. On the repaired RTL every run passed.
+The workload kept 425.2 M updates/s at 1.176 ns and 450.05 M updates/s at 1.111 ns with no
+lost cycle, ``latency`` gave 13 to 14 cycles, and both one-bank streams of ``expiry`` kept 63
+of every 64 issue slots.
+
+====================  ==============================================  ========================
+Case                  Release 1.5 RTL (bench-d-1)                     Repaired RTL (bench-d-2)
+====================  ==============================================  ========================
+``TICK`` 1, 4 bursts  4,891 events, two of 16 cycles on record 301,   4,891 events, 13 to 14
+                      taken 25,609 and 66,327 cycles after the        cycles
+                      core reset
+``TICK`` 8, 1 burst   11,036 events, 13 to 14 cycles                  11,036 events, 13 to 14
+                                                                      cycles
+Bank 0 behind         223 events, the aimed one on record 301 of      223 events, 13 to 14
+                      16 cycles, 45,947 cycles after the core         cycles
+                      reset
+Bank 1 behind         222 events, the aimed one on record 300 of      222 events, 13 to 14
+                      16 cycles, 45,959 cycles after the core         cycles
+                      reset
+====================  ==============================================  ========================
+
+Whether an event of the first two cases meets a kept-free slot is a matter of chance, and
+with bench seeds 1 to 12 these cases caught release 1.5 in 11 of the 12 runs. The aimed
+events of the last two cases took 16 cycles on release 1.5 with every one of those seeds.
+They also fail on a copy of the RTL kept outside the repository in which the banks take
+turns only on a tie and the bank further behind wins otherwise, which passes the first two
+cases. These seed and copy runs were made by hand.
+
+``burst_latency`` simulates 408,000 core cycles in about 3 s. The twelve runs take about
+12 s together, and the sign-off bench check with its build 67 s (run bench-d-2). On the
+repaired RTL the coverage check reached 99.8% of lines and 99.3% of branches, and the mutant
+check caught 28 of 30 mutants over all modules (two more proved equivalent) and 19 of 20 in
+control logic (run function-d-2). The survivors are the three of section 4. The alpha-age
+mutant that survived signoff-12 is now caught by ``expiry``, and a mutant of the write-back
+arbitration (``needed0`` inverted in the choice of bank) is caught by ``burst_latency``.
 
 5. Limits
 =========
