@@ -535,6 +535,35 @@ control logic (run function-d-2). The survivors are the three of section 4. The 
 mutant that survived signoff-12 is now caught by ``expiry``, and a mutant of the write-back
 arbitration (``needed0`` inverted in the choice of bank) is caught by ``burst_latency``.
 
+4.3 Four-state test of the slave alone
+--------------------------------------
+
+The four-state test (``tests/fourstate``) runs the RTL, the synthesized netlist and the
+netlist of the final layout in both wirings of interface specification section 2.4. In the
+first, ``ahb_hready`` is wired to ``ahb_hreadyout``, both clocks run from the start, every
+input other than the resets is known, and both resets are low from 1 ns for 40 ns. In the
+second, HREADY comes from a bus multiplexor that is reset with the bus, and the clocks, the
+data and handshake inputs and ``scan_in`` start unknown. In both, the response must be OKAY
+at every fabric sample from the release of the power-up reset to the first transfer, no
+control output may be unknown from the second edge after each release, every OKAY read must
+return known data, and ``REVISION`` and ``ID`` are read after each reset. Traffic runs after
+the power-up reset, a core reset, a fabric reset and both resets. A wiring that fails or does
+not reach its end line fails the test.
+
+On the RTL of release 1.5 the slave-alone wiring failed, with the response unknown from the
+release to the end and no transfer taken (run fourstate-d-1)::
+
+    FOURSTATE idle bus after power-up reset: 246 fabric samples, 246 not OKAY
+    fourstate rtl alone: FAIL, 13926 core samples, 6550 fabric samples, 0 reads, 13100 unknown, 9 traffic faults
+    fourstate rtl multiplexor: PASS, 13924 core samples, 6548 fabric samples, 748 reads, 0 unknown, 0 traffic faults
+
+On the repaired RTL both wirings passed (run fourstate-d-2), with 0 unknown in 13,942 and
+13,924 core samples and 723 and 748 reads. Five planted faults in ``tests/cases/fourstate``
+must each be reported as an unknown output. Four run in both wirings. The fifth,
+``response_no_clear``, removes the clear of the response registers and runs in the
+slave-alone wiring only, because behind the multiplexor HREADY is known and the response
+settles without it.
+
 5. Limits
 =========
 

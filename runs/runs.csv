@@ -91,3 +91,8 @@ signoff-12,808514a,whole sign-off,17.1,0,1.5,0,0,7686.9,55819,release 1.5 revisi
 ci-c,808514a,CI,,,,,,,,.ci/run with an empty HOME on a clean clone passed in 1266 s (f6d5bca stopped on a planted four-state patch that no longer applied)
 signoff-12r,808514a,release sign-off,17.1,0,1.5,0,0,7686.9,55819,signoff run --release on the signoff-12 layout: SIGNOFF PASS 28 passed with the record check 19 of 19
 synth-d,13d5c25,synthesis,,,,,,5811.2,45686,equivalent forms of the revision D arbitration gave 5811.2 to 5859.8 um2 (ABC spread); d89c201 5848.2 um2 put the floorplan check at 53.10% of the frozen core; 13d5c25 5811.2 um2 at 52.98%
+bench-d-1,f071006,bench,,,,,,,,burst_latency bench on release 1.5 RTL (808514a): 15 of 16 items; 4 events of 16 cycles (2 at TICK 1 in the change-request case and 2 aimed after one bank was left behind)
+bench-d-2,f071006,bench,,,,,,,,burst_latency bench on the repaired RTL (d3d6ff3): 16 of 16; 425.2 and 450.05 M updates/s with no lost cycle; latency 13 to 14 in every burst case
+function-d-2,f071006,function,,,,,,,,coverage 99.8% lines 99.3% branches; mutants 28 of 30 and 19 of 20 on d3d6ff3
+fourstate-d-1,8f692cb,four-state,,,,,,,,slave-alone wiring on release 1.5 RTL: 13100 unknown and no transfer taken; multiplexor wiring 0 unknown
+fourstate-d-2,8f692cb,four-state,,,,,,,,both wirings on the repaired RTL (d3d6ff3): 0 unknown
