@@ -5,57 +5,141 @@ built in ASAP7 for an 850 MHz core clock. It maps queue pairs to 512 destination
 runs one DCQCN recursion per record, and splits each record's rate among up to eight member
 queue pairs by weight, four member rates per cycle. The port's 1,088-bit transmit bus
 crosses the same outline west to east through two scanned register stages. The block holds
-ten SRAM macros and 55,819 placed standard cells, taps, fill and decap aside (run signoff-12).
-The current layout is revision C (release 1.5), new in every layer: it fixes two defects of
-revision B, a timer whose expired window fell between two sweeps of the timer scanner, which
-was never applied, and the first AHB-Lite transfer after a fabric reset on a bus with other
-slaves, which was completed without its effect (section Release 1.5).
+ten SRAM macros and 55,933 placed standard cells, taps, fill and decap aside (run signoff-13).
+The current layout is revision D (release 1.6), new in every layer: it fixes two defects of
+revision C, an event latency of 15 or 16 cycles on an idle block during bursts of sweep
+write-backs, and an AHB-Lite response that stayed unknown after reset in a four-state
+simulation of the slave alone (section Release 1.6).
 
 <img src="doc/img/layout_final_small.png" width="300" alt="Routed samtsel_ccr: macros magenta, pass-through ranks yellow, bus corridor blue; supply, fill and other routing hidden">
 
 ## Results
 
-Every figure below is of revision C and comes from run signoff-12 (release 1.5, commit
-808514a), unless the row names another run. `make views` on a clean clone of e1b014a built
-the layout through the clock tree and stopped at global route on a fault of the flow's new
-scan-link step. After its fix (066ae78) the same make went on from global route to the views,
-and `make -k signoff SIGNOFF_RECORD=--record` at f6d5bca in the same folder redid no stage,
-ended SIGNOFF PASS and passed every own check (status 0). Release 1.5, 808514a, differs from
-f6d5bca by a planted test case of CI and by documents and records. The runs are listed in
-`runs/runs.csv`, and the record of this one is `runs/signoff-12.rst`.
+Every figure below is of revision D and comes from run signoff-13 (release 1.6, commit
+30ce380), unless the row names another run. `make views` on a clean clone of e0168a1 built
+the layout in one make, and `make -k signoff NUM_THREADS=8 SIGNOFF_RECORD=--record` at 30ce380
+in the same folder, with `signoff/pending` empty, redid no stage, ended SIGNOFF PASS with 27
+checks passed and passed every own check (status 0). The commits after e0168a1 change no stage
+input. The runs are listed in `runs/runs.csv`, and the record of this one is
+`runs/signoff-13.rst`.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Throughput | 425 M updates/s | 425.2 M updates/s, 0 lost cycles | signoff-12, bench `workload` |
-| Throughput at 1.111 ns (for the 900 MHz grade) | 450 M updates/s, no lost cycle | 450.05 M updates/s, 0 lost cycles | signoff-12, bench `workload +core_period_ns=1.111` |
-| Event latency | at most 16 cycles | 14 cycles (worst parity) | signoff-12, bench `latency` |
-| Coverage, lines / branches | 90% / 90% | 99.7% / 99.3% | signoff-12 |
-| Mutants caught, all / control | 85% / 70% | 27 of 30 / 19 of 20 | signoff-12 |
-| Setup slack, func, SS / TT / FF | 0 (+10 ps aimed at) | +17.1 / +229.2 / +295.1 ps | signoff-12 |
-| Setup slack, shift, SS | 0 (+10 ps aimed at) | +290.4 ps | signoff-12 |
-| Hold slack, every corner and mode | 0 (+3 ps aimed at) | +1.5 ps (FF), +17.6 ps (TT), +30.1 ps (SS) | signoff-12 |
-| Port registers from their mean, core_clk, SS | 58.8 ps (5% of the period), 50 ps aimed at | 50.5 ps (0 of 2,411 outside the window) | signoff-12, `make clock-report` |
-| Clock-pin slew at TT | 60 ps (54 ps aimed at) | 21.4 ps | signoff-12, `make clock-report` |
-| Signal slew at SS | 320 ps (300 ps aimed at) | 302.7 ps; pass-through wires 188.0 ps (260 ps aimed at), no SLVT cell on them | signoff-12, `make corridor-report` |
-| Static IR drop | 3% per rail | 2.70% VDD (18.9 mV), 2.58% VSS (18.1 mV) | signoff-12 |
-| DRC, LVS, routing | clean | clean, 0 router violations | signoff-12 |
-| Equivalence, RTL and netlist to final layout | proved | equiv and rtl pass | signoff-12 |
-| Gate simulation, every run, four starts | pass | 24 of 24 | signoff-12 |
-| Power on the workload | | 63.15 mW (39.68 mW stated for the macros), leakage 1.319 mW | signoff-12 |
-| Outline | 4:3, at most 30,600 um2 | 151.47 x 201.96 um, 30,591 um2 | signoff-12 |
-| Starting utilization | 52% | 52.98% of the frozen core at the floorplan check (52 +/- 1) | signoff-12, `make check-floorplan` |
-| Pins | at their release 1.2 places and layers | 2,534 pins and the die equal to release 1.2's list | signoff-12, `make check-pins` |
-| Cell list and SLVT share | no cell off the list, SLVT at most 25% | 0 off the list, SLVT 0.0% (20), none on clock or corridor nets | signoff-12, `make audit` |
-| Scan shift, nine chains | every chain shifts | 0 mismatches in 2,547 shift cycles | signoff-12, `make scanshift` |
-| Four-state, control outputs and register reads after reset | no X | 0 unknown in 13,924 core samples and 748 reads, RTL and both netlists, HREADY from a bus multiplexor | signoff-12, `make fourstate-final` |
-| Hand-off views against the final database | equal within the stated tolerances | 2,534 LEF pins equal; 110 sampled late and early Liberty arcs within bounds at SS, TT and FF; SDC slack equal at all 2,532 ports in both modes; every spare and decap cell in the netlist views | signoff-12, `make check-views` |
-| Spare islands | every placed logic cell within 55 um of an island | 26 islands complete, 714 spares unused, largest distance 36.4 um; the revision ties 1.5 um from island i12 | signoff-12, `make spare-report` |
+| Throughput | 425 M updates/s | 425.2 M updates/s, 0 lost cycles | signoff-13, bench `workload` |
+| Throughput at 1.111 ns (for the 900 MHz grade) | 450 M updates/s, no lost cycle | 450.05 M updates/s, 0 lost cycles | signoff-13, bench `workload +core_period_ns=1.111` |
+| Event latency on an idle block | at most 16 cycles | 13 or 14 cycles (14 in the worst parity), also through sweep write-back bursts at `TICK` 1 and 8 | signoff-13, bench `latency` and `burst_latency` |
+| Coverage, lines / branches | 90% / 90% | 99.8% / 99.3% | signoff-13 |
+| Mutants caught, all / control | 85% / 70% | 28 of 30 / 19 of 20 | signoff-13 |
+| Setup slack, func, SS / TT / FF | 0 (+10 ps aimed at) | +15.3 / +226.4 / +307.6 ps | signoff-13 |
+| Setup slack, shift, SS | 0 (+10 ps aimed at) | +311.5 ps | signoff-13 |
+| Hold slack, every corner and mode | 0 (+3 ps aimed at) | +7.1 ps (FF), +17.5 ps (TT), +31.3 ps (SS) | signoff-13 |
+| Port registers from their mean, core_clk, SS | 58.8 ps (5% of the period), 50 ps aimed at | 49.8 ps (0 of 2,411 outside the window) | signoff-13, `make clock-report` |
+| Clock-pin slew at TT | 60 ps (54 ps aimed at) | 23.5 ps | signoff-13, `make clock-report` |
+| Signal slew at SS | 320 ps (300 ps aimed at) | 289.1 ps; pass-through wires 189.8 ps (260 ps aimed at), no SLVT cell on them | signoff-13, `make corridor-report` |
+| Static IR drop | 3% per rail | 2.69% VDD (18.8 mV), 2.61% VSS (18.2 mV) | signoff-13 |
+| DRC, LVS, routing | clean | clean, 0 router violations | signoff-13 |
+| Equivalence, RTL and netlist to final layout | proved | equiv and rtl pass | signoff-13 |
+| Gate simulation, every run, four starts | pass | 24 of 24 | signoff-13 |
+| Power on the workload | | 63.57 mW (39.68 mW stated for the macros), leakage 1.320 mW | signoff-13 |
+| Outline | 4:3, at most 30,600 um2 | 151.47 x 201.96 um, 30,591 um2 | signoff-13 |
+| Starting utilization | 52% | 52.98% of the frozen core at the floorplan check (52 +/- 1) | signoff-13, `make check-floorplan` |
+| Pins | at their release 1.2 places and layers | 2,534 pins and the die equal to release 1.2's list | signoff-13, `make check-pins` |
+| Cell list and SLVT share | no cell off the list, SLVT at most 25% | 0 off the list, SLVT 0.1% (45), none on clock or corridor nets | signoff-13, `make audit` |
+| Scan shift, nine chains | every chain shifts | 0 mismatches in 2,556 shift cycles | signoff-13, `make scanshift` |
+| Four-state, control outputs and register reads after reset | no X | 0 unknown on the RTL and both netlists in both bus wirings: slave alone (`ahb_hready` from `ahb_hreadyout`, 13,942 core samples, 723 reads) and behind a bus multiplexor (13,924 core samples, 748 reads) | signoff-13, `make fourstate-final` |
+| Hand-off views against the final database | equal within the stated tolerances | 2,534 LEF pins equal; 110 sampled late and early Liberty arcs within bounds at SS, TT and FF; SDC slack equal at all 2,532 ports in both modes; every spare and decap cell in the netlist views | signoff-13, `make check-views` |
+| Spare islands | every placed logic cell within 55 um of an island | 26 islands complete, 714 spares unused, largest distance 32.7 um; the revision ties 1.5 um from island i12 | signoff-13, `make spare-report` |
 
 Routed figures rest on typical-only SRAM views with a 10% derate and on the macros' stated
 power, so timing, power and drop are estimates. The routed layout and the congestion map of
 its global routing are shown below.
 
 <img src="doc/img/layout_final.png" width="400" alt="Routed samtsel_ccr"> <img src="doc/img/congestion_final.png" width="300" alt="Congestion map of global routing">
+
+## Release 1.6 (revision D)
+
+Revision D is revision C with two defects fixed, laid out anew in every layer at 850 MHz
+against the same locked limits. Release 1.6 is commit 30ce380 (run signoff-13). The outline,
+the 2,534 pins, the ten macros in their columns, the 26 spare islands and the decap regions
+are those of release 1.2. `REVISION` reads 0x000000D0. It is rebuilt in a clean clone with
+`git checkout 30ce380`, `build/` linked to an empty folder and `make signoff NUM_THREADS=8`.
+
+Event latency in write-back bursts. In revision C the one sweep write-back register that the
+two record banks share went to the word further behind, and to bank 0 on a tie. Records last
+written in one lap (after a core reset, for example) fall 6 laps behind together, and every
+5 laps after that, at every divider. In such a burst bank 1 lost every tie, its slot was kept
+free for the scanner every 64 read slots, and an event to bank 1 that met that slot took 15
+or 16 cycles on an idle block (2 of 4,891 events at `TICK` 1, and every aimed event after one
+bank was left behind by a stream, run bench-d-1). In revision D the banks take the register
+in turn whenever both swept words need it, so a bank that loses one tie wins the next and
+no burst keeps a slot free. Every event on an idle block takes 13 or 14 cycles at every
+divider, bursts included (bench `burst_latency`), and the sweep bound, the write-back
+within 128 cycles and the lap distance of at most 14 hold (specification, sections 4.6 and
+14).
+
+AHB-Lite response after reset. In revision C the two response registers had no reset, so
+with `ahb_hready` wired to `ahb_hreadyout`, as in a system with this slave alone, a
+four-state simulation kept `ahb_hreadyout` and `ahb_hresp` unknown after reset and no
+transfer was ever taken (run fourstate-d-1). In revision D they are cleared to OKAY at every
+fabric edge in reset at which no address phase selects the slave at that edge or the four
+before, which changes nothing in any reachable state, and the response is OKAY from the
+fifth edge of the reset on in either wiring (interface specification, section 8.1). The
+four-state test now runs the slave alone as well as behind a bus multiplexor, on the RTL and
+both netlists.
+
+Synthesis. The first synthesis of revision D gave 5,848.2 um2, which put the floorplan check
+at 53.10% of the frozen core, outside its band of 52 +/- 1%. Equivalent forms of the same
+arbitration spread over 47.6 um2 in ABC's mapping, and the delivered form gives 5,811.2 um2,
+52.98% (run synth-d).
+
+Sign-off. The layout was built in one make from a clean clone and signed off with
+`make -k signoff`: SIGNOFF PASS with 27 checks passed, `signoff/pending` empty and every own
+check passing (run signoff-13). `signoff run --release` on the same layout is run
+signoff-13r, and CI (`.ci/run`, empty HOME) on a clean clone is run CIRUN. Every margin aimed
+at is now met, including the three that release 1.5 missed.
+
+Review. Both changes were reviewed against the requirements and the specification alone
+before sign-off (design review, section 6). No serious fault was found. The two minor
+findings, a stage table of the event latency whose slot parities did not agree (D1) and a
+history of address phases whose reset or gating would cut a transfer taken in reset (D2),
+were fixed in the specification, and the RTL matches the corrected text.
+
+The figures of revision C and revision D are compared below.
+
+| Figure | Release 1.5 (signoff-12) | Release 1.6 (signoff-13) |
+|---|---|---|
+| Setup, func SS / shift SS | +17.1 / +290.4 ps | +15.3 / +311.5 ps |
+| Hold, FF / TT / SS | +1.5 / +17.6 / +30.1 ps | +7.1 / +17.5 / +31.3 ps |
+| Signal slew, SS | 302.7 ps | 289.1 ps |
+| Port registers from their mean, SS | 50.5 ps | 49.8 ps |
+| Event latency, idle block, in write-back bursts | 15 or 16 cycles (bench-d-1) | 13 or 14 cycles |
+| Four-state, slave alone | response unknown (fourstate-d-1) | 0 unknown |
+| Static drop, worst rail | 2.70% (VDD, 18.9 mV) | 2.69% (VDD, 18.8 mV) |
+| Power on the workload, leakage | 63.15 mW, 1.319 mW | 63.57 mW, 1.320 mW |
+| Synthesized cells, cell area | 45,694, 5,814.8 um2 | 45,686, 5,811.2 um2 |
+| Utilization at the floorplan check | 52.99% | 52.98% |
+| Cell area at sign-off | 7,686.9 um2 | 7,720.2 um2 |
+| Hold buffers, input ports / scan / register / other / all | 2,643 / 1,096 / 299 / 270 / 4,308 | 2,793 / 1,131 / 184 / 180 / 4,288 |
+| Spares, largest distance | 36.4 um | 32.7 um |
+| Decap | 14,627 cells, 2,141.1 um2 | 14,885 cells, 2,158.7 um2 |
+| Coverage, mutants | 99.7% / 99.3%, 27 of 30 / 19 of 20 | 99.8% / 99.3%, 28 of 30 / 19 of 20 |
+
+Open:
+
+- The floorplan check leaves 7.5 um2 of synthesized cell area inside its band, and
+  equivalent forms of one RTL change spread over 47.6 um2 in synthesis (run synth-d), so a
+  later change in the frozen outline can land outside the band by chance.
+- Design review C20 to C22 stand as documented: a record can wait 1,024 cycles between
+  reads during a write-back burst, a software rewrite can reach 15 laps behind, and a
+  one-record stream can lose one more slot in a sweep to a stale hint. D6: the settling of
+  the response registers at an assertion of `fabric_rst_n` just before a fabric edge is not
+  timed or analysed, as in revision C.
+- Mutant survivors: a QP-map write data bit, the event buffer's read enable and the
+  parameter crossing's capture (`runs/signoff-13.rst`).
+- The input ports took 150 more hold buffers and power rose by 0.42 mW on release 1.5;
+  neither was traced. The decap capacitance and the dynamic drop stand as in release 1.2.
+  No second clean build of this release was made. The 900 MHz grade is a later release
+  (1.7).
 
 ## Release 1.5 (revision C)
 
@@ -154,7 +238,7 @@ Open:
   buffer's read enable and the parameter crossing's capture (`runs/signoff-12.rst`).
 - The input ports took 594 fewer hold buffers than in release 1.4, and power rose by
   0.13 mW; neither was traced. The decap capacitance and the dynamic drop stand as in
-  release 1.2. The 900 MHz grade is a later release (1.6).
+  release 1.2. The 900 MHz grade is a later release.
 
 ## Release 1.4 (revision B)
 
