@@ -156,8 +156,8 @@ less than 30 ps of hold slack on the tree stage's parasitics is therefore moved 
 ``BUFx2`` of its own, placed at the pin and fed from the corridor net, and the hold repairs
 pad the link behind the buffer. The corridor keeps its trunk, with the buffer's input in
 place of the scan pin. In run revc-2 such a link lost 24 ps from those parasitics to
-sign-off and missed hold by 0.1 ps at FF. In run signoff-12, 10 of the 1,087 scan inputs on
-corridor nets moved.
+sign-off and missed hold by 0.1 ps at FF. In run signoff-13, 6 scan inputs on corridor nets
+moved (10 of the 1,087 in run signoff-12).
 
 A split wire still needs a straight route. In run signoff-4 the global router took 211 of
 the 1,088 first halves more than a quarter longer than straight, around a macro or through

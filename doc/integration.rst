@@ -8,8 +8,8 @@ Samtsel-CCR integration notes
 ``samtsel_ccr`` is one hardened block of the NIC's transmit path, with ten SRAM macros
 inside, in ASAP7 on the restricted libraries. It is delivered as the views below, all built
 from the routed database by this repository. The interface specification defines the ports,
-registers and reset behaviour. Figures in this document come from run signoff-12 (commit
-808514a), the signed-off build of release 1.5 (revision C), unless the text names
+registers and reset behaviour. Figures in this document come from run signoff-13 (commit
+RELEASE_COMMIT), the signed-off build of release 1.6 (revision D), unless the text names
 another run.
 
 =========================  =====================================  ===========================
@@ -73,8 +73,8 @@ the analysis again with its own sources.
 =====================  ==================
 Figure                 Value
 =====================  ==================
-Worst drop on VDD      2.70% (18.9 mV), at the event buffer
-Worst drop on VSS      2.58% (18.1 mV), by the south-west corner
+Worst drop on VDD      2.69% (18.8 mV), at the event buffer
+Worst drop on VSS      2.61% (18.2 mV), by the south-west corner
 =====================  ==================
 
 4. Clocks
@@ -91,12 +91,12 @@ path from that mean, are given below for the functional mode.
 Clock             Corner  Mean arrival    Port registers, farthest from
                           at registers    the mean
 ================  ======  ==============  ==============================
-``core_clk``      SS      373.5 ps        50.5 ps (2,411 registers)
-``core_clk``      TT      275.5 ps        35.0 ps
-``core_clk``      FF      220.8 ps        32.9 ps
-``fabric_clk``    SS      258.3 ps        38.6 ps (366 registers)
-``fabric_clk``    TT      189.4 ps        29.1 ps
-``fabric_clk``    FF      151.3 ps        23.5 ps
+``core_clk``      SS      387.5 ps        49.8 ps (2,411 registers)
+``core_clk``      TT      286.0 ps        34.2 ps
+``core_clk``      FF      229.5 ps        30.6 ps
+``fabric_clk``    SS      258.2 ps        37.7 ps (367 registers)
+``fabric_clk``    TT      188.7 ps        26.6 ps
+``fabric_clk``    FF      150.3 ps        20.3 ps
 ================  ======  ==============  ==============================
 
 The sign-off limit of that distance is 58.8 ps for ``core_clk`` and 125 ps for ``fabric_clk``
@@ -107,10 +107,10 @@ the final layout (``make clock-report``) gives the spread of each group, as belo
 ===========================================  ==================  ==================
 Registers                                    SS                  FF
 ===========================================  ==================  ==================
-First pass-through rank (1,088)              -50.5 to +7.9 ps    -26.7 to +8.3 ps
-Second pass-through rank (1,088)             -11.3 to +35.8 ps   +5.3 to +32.9 ps
-Other port registers of ``core_clk`` (235)   -40.5 to +40.1 ps   -20.7 to +24.6 ps
-SRAM and register-file clock pins            -71.2 to -24.8 ps   -41.6 to -10.7 ps
+First pass-through rank (1,088)              -49.8 to -5.0 ps    -25.9 to +1.7 ps
+Second pass-through rank (1,088)             +16.0 to +35.3 ps   +11.9 to +30.6 ps
+Other port registers of ``core_clk`` (235)   -43.6 to +25.5 ps   -23.9 to +13.3 ps
+SRAM and register-file clock pins            -70.3 to -31.9 ps   -40.4 to -15.9 ps
 ===========================================  ==================  ==================
 
 The clocked registers are balanced only inside the block. Each clock port is assumed to be
@@ -156,13 +156,13 @@ differences (model less flat) are given below.
 Arc                        Model   Bound           Largest difference SS/TT/FF
 =========================  ======  ==============  ===========================
 Setup constraint           late    -1 to +1 ps     0.0 / 0.0 / 0.0 ps
-Clock to output            late    -8 to +1 ps     -5.9 / -4.8 / -4.9 ps
+Clock to output            late    -8 to +1 ps     -4.5 / -4.0 / -3.5 ps
 Hold constraint            early   -1 to +1 ps     0.0 / 0.0 / 0.0 ps
-Clock to output            early   -8 to +1 ps     -6.0 / -4.8 / -4.9 ps
+Clock to output            early   -8 to +1 ps     -4.6 / -4.0 / -3.5 ps
 =========================  ======  ==============  ===========================
 
 The models leave out the resistance of the output port net, so their clock-to-output delays
-are early by up to 6.0 ps at SS. A setup check through an output
+are early by up to 4.6 ps at SS. A setup check through an output
 is optimistic by that amount, and a hold check is pessimistic by it.
 
 6. Resets
@@ -227,20 +227,20 @@ entered at ``scan_in``.
 =======  ============  =======  ===============
 Chain    Clock         Flops    ``scan_out``
 =======  ============  =======  ===============
-0        core_clk      826      In phase
-1        core_clk      827      Inverted
-2        core_clk      832      In phase
-3        core_clk      827      Inverted
-4        core_clk      831      Inverted
-5        core_clk      830      In phase
-6        core_clk      833      Inverted
-7        core_clk      830      In phase
-8        fabric_clk    805      Inverted
-All                    7,441
+0        core_clk      829      Inverted
+1        core_clk      829      Inverted
+2        core_clk      829      Inverted
+3        core_clk      828      In phase
+4        core_clk      829      Inverted
+5        core_clk      828      In phase
+6        core_clk      829      Inverted
+7        core_clk      836      In phase
+8        fabric_clk    809      Inverted
+All                    7,446
 =======  ============  =======  ===============
 
 A shift of every chain through the final netlist (``make scanshift``) found no mismatch in
-2,547 shift cycles.
+2,556 shift cycles.
 
 8. Power
 ========
@@ -252,9 +252,9 @@ estimate. The spare cells are counted, and the decap, which has no Liberty view,
 ================================  ==========
 Figure                            Value
 ================================  ==========
-Total                             63.15 mW
+Total                             63.57 mW
 Macros (stated)                   39.68 mW
-Clock network                     6.95 mW
+Clock network                     7.28 mW
 Leakage                           1.32 mW
 ================================  ==========
 
@@ -296,7 +296,7 @@ Cell (``_ASAP7_75t_R``)      Channel island  Strip island
 Islands ``i00`` to ``i03`` stand in the west strip, ``i04`` to ``i15`` in channel 1,
 ``i16`` to ``i21`` in channel 2 and ``i22`` to ``i25`` in the east strip, 714 cells in all
 (88 flops, 574 gates, 52 ties). No spare is in use, and the placed logic cell farthest from
-an island lies 36.4 um from its centre (``make spare-report``).
+an island lies 32.7 um from its centre (``make spare-report``).
 
 9.2 Finding and connecting the spares
 -------------------------------------
@@ -336,10 +336,10 @@ the netlist with supplies holds them. The count and area by region are given bel
 ==========================  ========  ===========
 Region                      Cells     Area (um2)
 ==========================  ========  ===========
-Clock tree and gates        9,582     1,313.45
-Pass-through ranks          1,200     173.50
-Macro pin edges             3,845     654.12
-Total                       14,627    2,141.07
+Clock tree and gates        10,061    1,376.35
+Pass-through ranks          1,154     167.41
+Macro pin edges             3,670     614.98
+Total                       14,885    2,158.74
 ==========================  ========  ===========
 
 The kit gives the decap cells no Liberty view, so neither the capacitance that they add nor
@@ -408,7 +408,7 @@ removes them. They are not spares and count in none of the spare figures of sect
 ``make spare-report`` names their island and gives, for each cell, its distance from the
 island's centre (at most 10 um), its distance from the island's spare tie of the other
 value, its pin layer and the layers of its routed net. They stand beside island i12 in
-channel 1, at 1.40 to 1.53 um from its centre and 0.16 to 2.81 um from its spare tie of the
+channel 1, at 1.40 to 1.53 um from its centre and 1.03 to 3.02 um from its spare tie of the
 other value.
 
 10.2 Changing a bit in the metal layers
@@ -430,9 +430,9 @@ Both tie pins are M1 shapes, reached through VIA12. The wire from the read logic
 path, with only its end at the island redrawn, so the change is in VIA12, M2, VIA23 and M3
 within a few microns of the island. No cell is added, removed or moved, and M1, the layers
 below it and M4 to M9 keep their shapes. Changing bit 0, for example, gives the value 0xD1.
-The nets of bits 0, 6 and 7 also run on M4 on their way to the read logic, that of bit 5 on
-M4 and M5, and the other four stay on M1 to M3 (``make spare-report``). No run has made such
-a change yet.
+The nets of bits 2, 3 and 6 also run on M4 on their way to the read logic, those of bits 5
+and 7 on M4 and M5, and the other three stay on M1 to M3 (``make spare-report``). No run
+has made such a change yet.
 
 10.3 Record writes on revision C and later
 ------------------------------------------
@@ -482,8 +482,8 @@ unchanged and q is no longer mapped.
 The table below lists the spare cells that the change connects on the release 1.2 layout
 (run signoff-10). Every other spare kept its tied inputs, so 698 spares in 26 islands
 remained there for a later change. ``make spare-report`` lists the spares used and those
-left by island and type. Revision C is a new layout in every layer, and all 714 of its
-spares are unused.
+left by island and type. Revisions C and D are each a new layout in every layer, and all
+714 spares of revision D are unused.
 
 =================  =======  ======  =============  =========================
 Cell               Master   Island  Place (um)     Output net
@@ -526,24 +526,25 @@ corner and every timing figure that rests on a macro is an estimate. The macro p
 drop analysis use the stated macro power (1.5 mW for a 256x128 macro, 0.8 mW for a smaller
 one).
 
-Revision C (release 1.5) is signed off. Run signoff-12 ended SIGNOFF PASS with 27 checks
+Revision D (release 1.6) is signed off. Run signoff-13 ended SIGNOFF PASS with 27 checks
 passed and ``signoff/pending`` empty, and every own check of ``make signoff`` passed. The
-worst setup slack is +17.1 ps at SS in the functional mode and +290.4 ps in shift mode, where
-the reset inputs keep their one-period bound. The worst hold slack is +1.5 ps at FF, from the
-first to the second pass-through rank. The worst signal slew is 302.7 ps at SS (limit
-320 ps), and the worst clock-pin slew is 21.4 ps at TT (limit 60 ps). The pass-through wires
-reach 188.0 ps at their worst load at SS, and none of their 3,274 loads is over 260 ps.
+worst setup slack is +15.3 ps at SS in the functional mode and +311.5 ps in shift mode, where
+the reset inputs keep their one-period bound. The worst hold slack is +7.1 ps at FF, on the
+scan link from ``u_engine.member_write_q[67]`` to a splitter update entry. The worst signal
+slew is 289.1 ps at SS and 295.3 ps at FF (limit 320 ps), and the worst clock-pin slew is
+23.5 ps at TT (limit 60 ps). The pass-through wires reach 189.8 ps at their worst load at SS,
+and none of their 3,270 loads is over 260 ps.
 
 Release 1.2 had its worst signal slew (317.5 ps) and its worst shift-mode path (+38.7 ps)
-on nets that global routing took round the north end of column C. Revisions B and C leave
+on nets that global routing took round the north end of column C. Revisions B to D leave
 the corridor out of global routing and repair slew after the last global route
-(specification, section 12.3). Of the 372 nets outside the corridor that cross column C, 8
-cross at its north end and none at its south end. Two of them round the north end (3 nets
-rounded an end in revision B, 39 in release 1.2), the chip enable and the write enable of
-member-list bank 1. Of the 13 reset nets that cross the column, 5 take a gap between macros
-(4 of them the gap between records 1 and QP map 1), 5 cross over the macros on M6 and 3
-cross at the north end on M4, and none rounds an end (``make crossing-report`` on
-``5_grt.odb``).
+(specification, section 12.3). Of the 409 nets outside the corridor that cross column C, 13
+cross at its north end and none at its south end. One of them rounds the north end, a leaf
+net of the ``core_clk`` tree (2 nets rounded an end in revision C, 3 in revision B and 39 in
+release 1.2). Of the 10 reset nets that cross the column, 4 take a gap between macros alone
+(2 of them the gap between records 1 and QP map 1), 3 cross over records 1 on M6, 2 cross
+at the north end, and 1 crosses both at the north end and through the gap between records 1
+and QP map 1. None rounds an end (``make crossing-report`` on ``5_grt.odb``).
 
 The decap has no Liberty view, so its capacitance and leakage are in no figure, and the
 dynamic supply drop is not analysed.
