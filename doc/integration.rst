@@ -9,7 +9,7 @@ Samtsel-CCR integration notes
 inside, in ASAP7 on the restricted libraries. It is delivered as the views below, all built
 from the routed database by this repository. The interface specification defines the ports,
 registers and reset behaviour. Figures in this document come from run signoff-13 (commit
-RELEASE_COMMIT), the signed-off build of release 1.6 (revision D), unless the text names
+30ce380), the signed-off build of release 1.6 (revision D), unless the text names
 another run.
 
 =========================  =====================================  ===========================

@@ -63,7 +63,7 @@ Spares, largest distance             36.4 um               32.7 um
 
 Every margin aimed at is met. Hold at FF is +7.1 ps against the +3 ps aimed at, on
 ``u_engine.member_write_q[67]`` to the scan input of a splitter update entry. The worst
-signal slew is 289.1 ps against 300 ps, and the port registers stand at most 49.8 ps from the
+signal slew is 289.1 ps at SS and 295.3 ps at FF against 300 ps, and the port registers stand at most 49.8 ps from the
 mean at SS against 50 ps (``u_passthru.rank1_q[173]``). The worst setup path at SS runs from
 ``u_engine.finish_record_q[7]`` to the timer queue of the scanner. The bench reads 425.2 M
 updates/s, 450.05 M updates/s at 1.111 ns, and an event latency of 14 cycles in its worst
