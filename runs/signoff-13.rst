@@ -27,8 +27,12 @@ In a clean clone, on 8 threads:
   and every own check of the make passed (status 0).
 
 The commits from e0168a1 to 30ce380 change the testbench, the documents and the run
-records, none of them a stage input. ``signoff run --release -j 8`` on the layout in the same
-folder is run signoff-13r. ``signoff lock`` was run in the checkout.
+records, none of them a stage input. ``signoff lock`` passes in the checkout. ``signoff run --release -j 8`` on the layout, in
+the same folder (run signoff-13r), ended::
+
+    SIGNOFF PASS samtsel_ccr: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+with the record check at 19 of 19.
 
 2. Figures
 ==========
