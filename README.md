@@ -221,7 +221,8 @@ registers' distance from the mean (50.5 ps) pass sign-off but miss the margins a
 (+3 ps, 300 ps and 50 ps) by 1.5 ps, 2.7 ps and 0.5 ps.
 
 
-Open:
+Open at release 1.5 (the latency of C19 and the four-state simulation of the slave alone
+are closed in release 1.6, and so are the three margins):
 
 - The margins above that sign-off passes but that miss their aims: hold +1.5 ps at FF
   (+3 ps aimed at), signal slew 302.7 ps (300 ps), port registers 50.5 ps from the mean
