@@ -99,3 +99,4 @@ fourstate-d-2,8f692cb,four-state,,,,,,,,both wirings on the repaired RTL (d3d6ff
 signoff-13,30ce380,whole sign-off,15.3,0,7.1,0,0,7720.2,55933,release 1.6 revision D: make views at e0168a1 then make -k signoff at 30ce380 in the same folder (no stage redone); SIGNOFF PASS 27 and every own check; func SS +15.3 shift SS +311.5 hold FF +7.1; signal slew 289.1 ps; port registers 49.8 ps; floorplan 52.98%
 ci-d1,30ce380,CI,,,,,,,,.ci/run with an empty HOME on a clean clone passed in 1115 s (run beside the signoff-13 layout)
 signoff-13r,30ce380,release sign-off,15.3,0,7.1,0,0,7720.2,55933,signoff run --release on the signoff-13 layout: SIGNOFF PASS 28 passed with the record check 19 of 19
+ci-d2,75f9bea,CI,,,,,,,,.ci/run with an empty HOME on a clean clone passed in 971 s

@@ -95,7 +95,7 @@ arbitration spread over 47.6 um2 in ABC's mapping, and the delivered form gives 
 Sign-off. The layout was built in one make from a clean clone and signed off with
 `make -k signoff`: SIGNOFF PASS with 27 checks passed, `signoff/pending` empty and every own
 check passing (run signoff-13). `signoff run --release` on the same layout passed with 28
-checks and the record check at 19 of 19 (run signoff-13r), and CI (`.ci/run`, empty HOME) on a clean clone is run CIRUN. Every margin aimed
+checks and the record check at 19 of 19 (run signoff-13r), and CI (`.ci/run`, empty HOME) passed on a clean clone of 75f9bea in 971 s (run ci-d2), inside the 20 minutes aimed at. Every margin aimed
 at is now met, including the three that release 1.5 missed.
 
 Review. Both changes were reviewed against the requirements and the specification alone
