@@ -92,11 +92,12 @@ at 53.10% of the frozen core, outside its band of 52 +/- 1%. Equivalent forms of
 arbitration spread over 47.6 um2 in ABC's mapping, and the delivered form gives 5,811.2 um2,
 52.98% (run synth-d).
 
-Sign-off. The layout was built in one make from a clean clone and signed off with
-`make -k signoff`: SIGNOFF PASS with 27 checks passed, `signoff/pending` empty and every own
-check passing (run signoff-13). `signoff run --release` on the same layout passed with 28
-checks and the record check at 19 of 19 (run signoff-13r), and CI (`.ci/run`, empty HOME) passed on a clean clone of 75f9bea in 971 s (run ci-d2), inside the 20 minutes aimed at. Every margin aimed
-at is now met, including the three that release 1.5 missed.
+Sign-off. The layout was built in one make from a clean clone and signed off with `make -k
+signoff`: SIGNOFF PASS with 27 checks passed, `signoff/pending` empty and every own check
+passing (run signoff-13). `signoff run --release` on the same layout passed with 28 checks and
+the record check at 19 of 19 (run signoff-13r), and CI (`.ci/run`, empty HOME) passed on a
+clean clone of 75f9bea in 971 s (run ci-d2), inside the 20 minutes aimed at. Every margin
+aimed at is now met, including the three that release 1.5 missed.
 
 Review. Both changes were reviewed against the requirements and the specification alone
 before sign-off (design review, section 6). No serious fault was found. The two minor
