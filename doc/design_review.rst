@@ -860,7 +860,7 @@ was found. The findings are listed below with the fix and the run that covers ea
        address phase can leave ``ahb_hreadyout`` metastable. This holds since revision C and
        is not changed by revision D.
      - Note
-     - Not changed in revision D, whose change request allows no other work. Either outcome
+     - Not changed in revision D, which holds the two fixes alone. Either outcome
        at that edge (WAIT or OKAY) is one that interface 8.3 allows. The settling of the
        register at that edge is not timed or analysed.
      - None

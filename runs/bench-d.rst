@@ -26,7 +26,7 @@ runs passed (bench 15 of 16 items)::
     event 39278 on record 301 took 16 cycles, outside 13 to 14 (taken at cycle 353948, 45947 after core reset, TICK 1)
     event 61748 on record 300 took 16 cycles, outside 13 to 14 (taken at cycle 403953, 45959 after core reset, TICK 1)
 
-The first two come from the case of the change request at ``TICK`` 1, the last two from the
+The first two come from the reported case at ``TICK`` 1 (one idle block, two records), the last two from the
 aimed events after one bank was left behind by an 11-lap stream. ``TICK`` 8 showed no event
 above 14 cycles in its one burst. The four-state run of the slave alone failed::
 
